@@ -96,29 +96,35 @@ kp and ki are CONFIG's kp_shift and ki_shift as the engine copied them. The corr
 
 With the carrier component of a derotated burst of amplitude a being a cos(1.1) e^(j theta_err), the detector gain is about 0.45a per radian. One phase step of the NCO is 2 pi / 2^24 rad. For a = 50 and the reset gains (kp 11, ki 5), the loop has a natural frequency of about 8.4 Hz and a damping factor of about 0.53. The 9-cycle delay costs about 13 degrees of phase at the crossover, which leaves about 40 degrees of phase margin. A weaker burst gives a slower loop with more margin.
 
-Bit timing and decisions
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-H[n] = z_Q[n] + z_Q[n-1] + z_Q[n-2] + z_Q[n-3] and D[n] = H[n-4] - H[n], with z_Q and H zero before sample 0. D[n] is the integrate-and-dump metric of a bit that ends at sample n.
-
-A down-counter s starts at s[0] = (tau_X + 7) mod 8 and the timing accumulator A_t and the pending adjustment adj start at zero. At each sample n:
-
-1. If s[n] is 0, n ends a symbol. The decision is 1 if D[n] > 0, else 0. Then s[n+1] = 7 + adj and adj = 0. Otherwise s[n+1] = s[n] - 1.
-2. If n >= 1 and s[n-1] is 0, the timing error is e_t = |D[n]| - |D[n-2]| and A_t = A_t + e_t. If A_t >= T, adj = +1 and A_t = 0. If A_t <= -T, adj = -1 and A_t = 0.
-
-T is CONFIG's timing_threshold. A positive error means that the late window gives the larger metric, so the next symbol is lengthened by one sample.
-
 Frame sync
 ~~~~~~~~~~
 
-Each decision is shifted into a 24-bit register R (starting at zero) at the symbol end. While searching, after the shift at a symbol end n with 703 <= n <= 1535, the sync is found if R differs from 0xFFFE2F (bits 1 to 24 of a frame) in at most 2 bits. Then n_s = n, and the next 120 decisions become d_new[25] to d_new[144] in order. Decisions not reached by the end of the pass are zero. Only the first match in a pass counts.
+H[n] = z_Q[n] + z_Q[n-1] + z_Q[n-2] + z_Q[n-3] and D[n] = H[n-4] - H[n], with z_Q and H zero before sample 0. D[n] is the integrate-and-dump metric of a bit that ends at sample n.
 
-The limits on n_s keep the burst inside the segment (n_s - 703 is its first carrier sample) and leave room for the estimator's window.
+The bit phase is unknown at the start of a pass, so the tracker searches the frame synchronization on all eight phases at once. For each phase k (0 to 7) it keeps a 24-bit register R_k of decisions and a level E_k, all zero at the start of the pass. At every sample n before the sync is found, with k = n mod 8:
+
+1. R_k = (2 R_k + b) mod 2^24, where b is 1 if D[n] > 0, else 0.
+2. E_k = E_k - (E_k >> 2) + |D[n]|, 17 bits.
+3. n is a hit if R_k differs from 0xFFFE2F (bits 1 to 24 of a frame) in at most 2 bits.
+
+The first hit n1 with 703 <= n1 <= 1528 starts a run, which goes on while the following samples are hits, up to 8 samples. n_s is the sample of the run with the largest E_k, the earliest one on a tie. The sync is then found, and its bit ends at n_s. The run ends at the first sample that is not a hit, or after its eighth sample, and that sample takes no further part in the search.
+
+The limits keep the burst inside the segment (n_s - 703 is its first carrier sample) and leave room for the estimator's window. The level picks the centre of the run, because the metric of a one-sample timing error still gives the right decisions but a smaller magnitude.
+
+Bit timing and decisions
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the sync, a down-counter s makes the symbol ends, starting as if n_s had been one: s[n_s + 1] = 7. The timing accumulator A_t (18 bits signed) and the pending adjustment adj start at zero. At each sample n after the run has ended:
+
+1. If s[n] is 0, n ends a symbol. The decision is 1 if D[n] > 0, else 0. Then s[n+1] = 7 + adj and adj = 0. Otherwise s[n+1] = s[n] - 1.
+2. If n >= n_s + 9 and s[n-1] is 0, the timing error is e_t = |D[n]| - |D[n-2]| and A_t = A_t + e_t. If A_t >= T, adj = +1 and A_t = 0. If A_t <= -T, adj = -1 and A_t = 0.
+
+T is CONFIG's timing_threshold. A positive error means that the late window gives the larger metric, so the next symbol is lengthened by one sample. The first 120 decisions after n_s become d_new[25] to d_new[144] in order. Decisions not reached by the end of the pass are zero.
 
 Estimates
 ~~~~~~~~~
 
-Over the window n = n_s + 1 to n_s + 512, the estimator sums SC of cacc[n] and SI of I[n], each as signed 24-bit numbers, and SA of |D[n]| at the symbol ends inside the window.
+Over the window n = n_s + 1 to n_s + 512, the estimator sums SC of cacc[n] and SI of I[n], each as signed 24-bit numbers into 33-bit sums, and SA of |D[n]| at the symbol ends inside the window. cacc[n] and I[n] are the values used for sample n, before its own update.
 
 At the end of a pass in which the sync was found, with Cm = SC >> 9, Im = SI >> 9 and nc = n_s + 256:
 
@@ -126,7 +132,7 @@ At the end of a pass in which the sync was found, with Cm = SC >> 9, Im = SI >> 
 * phi_X = (phi_X + Cm - Im * nc) mod 2^24
 * a_X = min(255, (SA * 1149) >> 19), since the metric of a clean bit is about 8 a sin(1.1)
 * tau_X = n_s - 703
-* same_X = known_X and (d_new = d_X), then d_X = d_new, known_X = 1 and found_X = 1
+* same_X = known_X and (d_new = d_X) over bits 25 to L, where L is 144 if d_new[25] is 1 and 112 otherwise, then d_X = d_new, known_X = 1 and found_X = 1
 
 At the end of a pass in which it was not found, found_X = 0, same_X = 0 and the rest of X's state is kept.
 
