@@ -191,10 +191,10 @@ Memory map of the change
 The frozen architecture kept each slot in one 1024x32 1RW+1R macro, which the memory release has withdrawn. Each slot is now two ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros.
 
 =====================  ==============================================  =====================
-Withdrawn macro        Replacement                                     Word range
+Withdrawn macro        Replacement, 512x32                             Slot words
 =====================  ==============================================  =====================
-slot s, 1024x32        ``u_slot[s].u_bank0`` (north), 512x32           0 to 511
-                       ``u_slot[s].u_bank1`` (south), 512x32           512 to 1,023
+slot s, 1024x32        ``u_slot[s].u_slot_bank.u_bank0.u_macro``       0 to 511 (north)
+                       ``u_slot[s].u_slot_bank.u_bank1.u_macro``       512 to 1,023 (south)
 =====================  ==============================================  =====================
 
 The replay latency is measured in the replay unit testbench (``make test``) at 4 cycles, as before the change. The build generates the release list from the installed kit, and ``scripts/check_macros.py`` fails when a netlist holds a macro outside it.
