@@ -84,7 +84,7 @@
   ],
   "platform": "sky130hd",
   "flow": {
-    "config": "flow/separator/config.mk",
+    "config": "flow/common/separator.mk",
     "sdc": [
       "flow/separator/separator.sdc"
     ]

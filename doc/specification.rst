@@ -107,7 +107,7 @@ The bit phase is unknown at the start of a pass, so the tracker searches the fra
 2. E_k = E_k - (E_k >> 2) + |D[n]|, 17 bits.
 3. n is a hit if R_k differs from 0xFFFE2F (bits 1 to 24 of a frame) in at most 2 bits.
 
-The first hit n1 with 703 <= n1 <= 1528 starts a run, which goes on while the following samples are hits, up to 8 samples. n_s is the sample of the run with the largest E_k, the earliest one on a tie. The sync is then found, and its bit ends at n_s. The run ends at the first sample that is not a hit, or after its eighth sample, and that sample takes no further part in the search.
+The first hit n1 with 703 <= n1 <= 1528 starts a run, which goes on while the following samples are hits, up to 7 samples. n_s is the sample of the run with the largest E_k, the earliest one on a tie. The sync is then found, and its bit ends at n_s. The run ends at the first sample that is not a hit, or at the sample after its seventh, and that sample, n_e, takes no further part in the search. The limit of 7 keeps the first symbol end after the sync, n_s + 8, later than n_e.
 
 The limits keep the burst inside the segment (n_s - 703 is its first carrier sample) and leave room for the estimator's window. The level picks the centre of the run, because the metric of a one-sample timing error still gives the right decisions but a smaller magnitude.
 
@@ -124,7 +124,7 @@ T is CONFIG's timing_threshold. A positive error means that the late window give
 Estimates
 ~~~~~~~~~
 
-Over the window n = n_s + 1 to n_s + 512, the estimator sums SC of cacc[n] and SI of I[n], each as signed 24-bit numbers into 33-bit sums, and SA of |D[n]| at the symbol ends inside the window. cacc[n] and I[n] are the values used for sample n, before its own update.
+Over the window n = n_e + 1 to n_s + 512, the estimator sums SC of cacc[n] and SI of I[n], each as signed 24-bit numbers into 33-bit sums, and SA of |D[n]| at the symbol ends inside the window. cacc[n] and I[n] are the values used for sample n, before its own update. The window starts after the run has ended, so it holds 505 to 511 samples, and the sums are still scaled as 512.
 
 At the end of a pass in which the sync was found, with Cm = SC >> 9, Im = SI >> 9 and nc = n_s + 256:
 
@@ -282,6 +282,8 @@ test_mode               in     test mode
 scan_in[3:0]            in     scan chain inputs
 scan_out[3:0]           out    scan chain outputs
 ======================  =====  =============================================================
+
+The engine registers ``out_ready`` like every other input, so a record word is taken in a cycle in which ``out_valid`` is high and ``out_ready`` was high in the cycle before. The formatter counts words the same way.
 
 An engine accepts a job when it is idle and ``job_start`` is high. It copies the job's frequencies and the four ``cfg_*`` values, raises ``job_busy`` and starts pass 1. The top lowers ``job_start`` when it sees ``job_busy`` and raises it again for another job only after it has seen ``job_busy`` low. ``job_busy`` falls after the engine record's last word has been taken.
 

@@ -230,7 +230,7 @@ def run_pass(segment, tracked, other, config, trace=None):
                     run_length = 1
                     best_n = n
                     best_energy = energies[phase]
-            elif hit and run_length < 8:
+            elif hit and run_length < 7:
                 run_length += 1
                 if energies[phase] > best_energy:
                     best_n = n

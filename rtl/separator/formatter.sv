@@ -46,6 +46,7 @@ module formatter #(
   logic        pick;
   logic [31:0] word_in;
   logic        take_word;
+  logic [1:0]  ready_q;
   logic        load_output;
   logic [31:0] output_word;
   logic        output_last;
@@ -92,7 +93,8 @@ module formatter #(
   assign pick = (out_valid[0] & out_valid[1]) ? ~last_engine_q : out_valid[1];
 
   assign word_in = out_data[engine_q];
-  assign take_word = (state_q == COLLECT) & out_valid[engine_q] & out_ready[engine_q];
+  // Take a word with the engine's registered copy of ready, as the engine does
+  assign take_word = (state_q == COLLECT) & out_valid[engine_q] & ready_q[engine_q];
   assign record_taken[0] = take_word & out_last[engine_q] & ~engine_q;
   assign record_taken[1] = take_word & out_last[engine_q] & engine_q;
   assign record_sent = (state_q == SEND) & res_valid & res_ready & res_last;
@@ -135,6 +137,15 @@ module formatter #(
       output_word = ABORT_WORD;
       output_last = 1'b1;
       load_output = ~res_valid;
+    end
+  end
+
+  // Delay ready as the engine sees it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_q <= 2'b00;
+    end else begin
+      ready_q <= out_ready;
     end
   end
 
