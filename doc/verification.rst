@@ -1,0 +1,209 @@
+Verification
+============
+
+The separator is verified at its ports by one self-checking testbench, ``tb/tb_separator.sv``. It drives the sample stream and the AHB slave, takes the result stream, and compares every record word with the record that the reference model (``model/``) computed for the same segment. Around that comparison it checks the rules of the interface document cycle by cycle: stream handshakes, slot accounting, register values, bus responses and the behaviour of each reset. Two unit testbenches measure the replay latency and the carrier loop delay, which cannot be seen at the ports.
+
+Running the testbench
+---------------------
+
+``make bench`` builds the testbench with Verilator into ``build/tb/`` and runs each of the twelve runs, with the log of run ``NAME`` in ``build/tb/NAME.log``. You can repeat one run with::
+
+    build/tb/obj/Vtb_separator +test=NAME +period_ns=12.5
+
+A run prints its progress as it goes and ends with ``BENCH PASS``. At the first violation it prints a line with ``BENCH FAIL`` and the reason, and stops with a non-zero exit status. Every run is reproducible, because its random choices come from a generator seeded by the run's name.
+
+The design stands once as ``dut``. The testbench uses no parameter override, no hierarchical reference into the design and writes no file. The SRAM macros are simulated by ``tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv``, a behavioural model of the macro's documented behaviour: inputs are registered at the rising edge, a write takes effect at the falling edge, and read data changes after the falling edge and holds until the next read. A read on port 1 of the word that port 0 writes at the same edge returns inverted data, so that a slot shared by capture and an engine corrupts a record. The clock gate cell comes from the kit's functional Verilog model.
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+``core_clk`` runs at ``+period_ns`` (12.5 ns). ``ahb_hclk`` runs at twice that period and starts at a phase that differs in each run, so the two clocks never share edges. In the runs other than ``workload`` its period is also detuned by between -0.13% and +0.15%, so that the phase between the clocks drifts through every value during the run. Inputs change a fifth of a core period after the core edge and 2 ns after the AHB edge. Resets are never asserted on a rising edge of either clock.
+
+At power-up both resets are asserted. ``ahb_hresetn`` is released 1 ns after an ``ahb_hclk`` edge, after at least 10 cycles, and ``core_rst_n`` between 300 and 381 ns. ``scan_en``, ``test_mode`` and ``scan_in`` are held low. The outputs are judged from the third core edge on, because a reset that is low from time zero has no falling edge, so the design's asynchronous resets act only at the first clock edge. The runs therefore also pass from a random or all-ones start (Verilator's ``+verilator+rand+reset+2`` and ``+verilator+rand+reset+1``).
+
+Test cases
+----------
+
+The testbench reads 16 cases from ``tests/cases/``, which ``model/gen_cases.py`` generates. Each case has three files, read with ``$readmemh``.
+
+=============== ======= =====================================================
+File            Words   Content
+=============== ======= =====================================================
+NAME.seg.hex    1,028   the segment, header and samples
+NAME.rec.hex    18      the expected result record
+NAME.cfg.hex    1       CONFIG for which the record was computed
+=============== ======= =====================================================
+
+A file that is missing or holds another number of words stops the run. Unless a run keeps a case's own header, every segment is sent with a new tag and start time of its own. The testbench then expects the new tag in word 0 and moves both times of arrival (words 2 and 10) by the change of start time, modulo 2^32. Bits 31:24 of header words 1 and 2 are random in every segment, because the block ignores them.
+
+Checks in every run
+-------------------
+
+These checks are made on every cycle of every run.
+
+================== ===================================================================================
+Interface          Check
+================== ===================================================================================
+Sample stream      Word 0 is accepted only while the testbench's slot table has a free slot, and the
+                   table gives it the lowest free one. ``smp_ready`` stays high from word 0 to the
+                   word with ``smp_last``. Between segments it is low while every slot is taken.
+Result stream      ``res_valid``, ``res_data`` and ``res_last`` hold while ``res_ready`` is low.
+                   The first word after every core reset, and after power-up, is the abort word
+                   0x5EB00001 with ``res_last``. Word 0 of a record carries the tag of a stored
+                   segment that has no record yet, and ``res_last`` is high on word 17 only.
+Records            Every word equals the reference record. Each record is also checked against
+                   the interface alone: both BCH flags recomputed from the frame bits, the format
+                   flag, reserved bits, sign extension of the frequencies, the same passes and
+                   converged bit in both status words, and passes equal to the pass limit unless
+                   converged.
+Core reset         ``smp_ready`` and ``res_valid`` are low at every edge in reset. ``smp_ready`` is
+                   high again within 12 core cycles of the release.
+AHB transfers      A transfer of another size or alignment gets ERROR. IDLE and BUSY transfers get a
+                   zero-wait OKAY. An OKAY to a word access has at least one wait state. An ERROR
+                   response is exactly one cycle with ``ahb_hreadyout`` low and one with it high.
+AHB and core reset An access gets ERROR if the core is in reset at any time from its address phase
+                   to 4 ``ahb_hclk`` cycles before its end. An access whose address phase comes more
+                   than 6 ``ahb_hclk`` cycles after the release gets OKAY.
+Register values    Every OKAY read is compared with the testbench's register model: ID, CONFIG,
+                   SCRATCH and zero at unmapped addresses exactly, STATUS bits 31:8 zero, and each
+                   counter between its value at the address phase and at the end of the access.
+Timing             For a segment that finds an engine free and the result stream ready, word 0 of its
+                   record comes at most 13,200 cycles after its last word, and at most 2,200 cycles
+                   for each pass that the record reports.
+================== ===================================================================================
+
+A segment finds an engine free when at most one other stored segment has not finished its record. The stream is ready when ``res_ready`` is held high from the segment's last word to word 0 of its record.
+
+A core reset clears the testbench's model in the same way as the block: segments in flight are lost, partial records are discarded, CONFIG and SCRATCH return to their reset values and the counters to zero. A write that an AHB reset cuts in its data phase leaves the register at either its old or its new value, and the next read decides which.
+
+Runs
+----
+
+Each run is one ``+test=NAME``. Every run starts with the power-up above and ends with both streams and the bus quiet, STATUS zero and every expected record received.
+
+=============== ===============================================================================
+Run             What it does
+=============== ===============================================================================
+workload        Sends ``work0`` to ``work3`` back to back, so that ``work2`` streams in while both
+                engines separate, then ``limit6`` to a free engine for the longest separation. It
+                then holds the block idle for 2,000 cycles and prints the figures below.
+idle            Leaves the block idle for 3,000 cycles with random ``res_ready`` and register
+                reads, then separates one segment and checks STATUS while it runs and after.
+registers       Reads every register at reset, writes and reads CONFIG with every pass limit
+                (0 and 7 store 6) and SCRATCH, writes the read-only and unmapped addresses, and
+                issues every other size and misaligned address as reads and writes. It then sends
+                back-to-back transfers, IDLE and BUSY transfers inside a burst, and an address
+                phase of this slave that waits under another slave's wait states with that
+                slave's write data on the bus. It ends with STATUS and the counters while a
+                segment is received, separated and a wrong-length one dropped.
+core_reset      Sweeps a core reset of 200 to 225 ns over every core cycle of a register write
+                and of a read. Then it resets the core while both engines are in mid-pass and a
+                third segment streams in. Word 0 of a new segment waits through the reset and an
+                AHB access is placed in the first ``ahb_hclk`` cycle after the release. The abort
+                word is held while both engines finish, and the records must leave engine 0
+                first. A second reset comes while a record is held after a random word. CONFIG,
+                SCRATCH and the counters are then read at their reset values.
+ahb_reset       Asserts the AHB reset six times at random points of traffic on both streams and
+                the bus, each time with an access in the first cycle after the release, which
+                must end OKAY. It then sweeps the reset at minimum length over every cycle of a
+                SCRATCH write and of a read while the engines run. All records must arrive
+                intact and the counters must keep their values.
+both_resets     Asserts both resets together at their minimum lengths (200 ns and 8 cycles) at a
+                random point of traffic, then sweeps both over every cycle of a register write and
+                of a read. Two segments separated afterwards must give their records.
+backpressure    Runs with random ``res_ready`` and gaps in ``smp_valid``. A record of engine 0 is
+                after five words for 11,000 cycles while engine 1 finishes and engine 0 takes
+                a queued segment. The record of engine 1 must then come first. Short bursts of
+                ``res_ready`` follow.
+full_queue      Sends five equal ``limit3`` segments back to back with CONFIG pass_limit 3.
+                ``smp_ready`` must fall after the fourth segment, with two separating and two
+                queued, STATUS must read 0x3F, and the fifth segment must take slot 0 when the
+                first record ends. Records must leave in order of arrival.
+wrong_length    Sends eight segments of 1, 2, 5, 517, 1,027, 1,029, 1,100 and 2,100 words back to
+                back, then a good segment with three wrong ones beside it. Each wrong segment must
+                be counted in DROPPED, give no record and free its slot.
+frames          Separates ``short_pair``, ``long_pair`` and ``toa_ramp`` with their own headers,
+                whose times of arrival wrap past 2^32, and ``toa_ramp`` again with another start.
+bch             Separates ``bch_errors``, whose reference flags BCH-1 on burst A and BCH-2 on burst
+                B, and ``spare1``, with random ``res_ready``.
+passes          Separates ``limit6`` (six passes, not converged) and ``early4`` (converged after
+                four). While both run, CONFIG is set to pass_limit 3 for ``limit3``, which must run
+                three passes while the running jobs keep their own copy. CONFIG is then restored
+                for ``r4_late``, which runs past pass 4.
+=============== ===============================================================================
+
+Record order
+~~~~~~~~~~~~
+
+Records leave in the order in which the engines finish, which the testbench cannot see in general, so it matches records by tag. It checks the order only where the interface fixes it. Equal jobs started in a known order finish in that order, as in ``full_queue``. After a reset the held abort word makes both engines' records wait, and engine 0 must go first (``core_reset``). In ``backpressure`` engine 1 finishes before engine 0, while a record of engine 0 is held, so both the round-robin rule and the order of finishing put engine 1 next.
+
+Figures
+~~~~~~~
+
+The ``workload`` run prints these figures, each on a line that begins with ``FIGURE``.
+
+======================= ===================================================================
+Figure                  Meaning
+======================= ===================================================================
+separation_cycles       Largest number of core cycles from the cycle in which a segment's
+                        last word is accepted to the cycle in which word 0 of its record is
+                        sent, over segments that found an engine free and the stream ready
+pass_cycles             Largest of the same figure divided by the record's passes, rounded up
+load_start_ns           Start of the full-load window: both engines separate while ``work2``
+                        streams in
+load_end_ns             End of the full-load window, the last word of ``work2``
+idle_start_ns           Start of the idle window, 200 cycles after the last record
+idle_end_ns             End of the idle window, 2,000 cycles later
+======================= ===================================================================
+
+Testbench limits
+~~~~~~~~~~~~~~~~
+
+The interface document leaves a few figures open. The testbench uses these.
+
+============================================ =========== ======================================
+Limit                                        Value       Reason
+============================================ =========== ======================================
+``smp_ready`` low between segments with a    64 cycles   catches a slot that is never freed
+slot free
+Access that may still end OKAY after the     4 cycles    the acknowledge and the reset flag
+core reset is asserted                       of          cross through synchronizers of equal
+                                             ahb_hclk    length
+Wait states of one AHB transfer              200         catches a hung crossing
+Watchdog                                     1,500 us    longest run is about 450 us
+============================================ =========== ======================================
+
+What is not checked
+~~~~~~~~~~~~~~~~~~~
+
+``res_data``, ``res_last`` and ``ahb_hrdata`` are not judged while they carry no transfer, because the interface leaves them open. STATUS bits 5:4 and 7 are compared only in states that hold for the whole access. Counters are compared exactly only when the block is quiet. Scan shift is not simulated here.
+
+Unit testbenches
+----------------
+
+``make test`` builds and runs two unit testbenches with Verilator in ``build/unit/``. Each fails unless its latency is exactly the specified one.
+
+=================================== ==================================================================
+Testbench                           What it measures
+=================================== ==================================================================
+``tests/unit/tb_replay_latency.sv`` Four ``slot_bank`` instances with their macros, the
+                                    ``replay_crossbar`` and two ``replay_reader`` instances. Each slot
+                                    is filled with samples of unique values, then replayed through
+                                    both engines at once in four rounds, so that every slot passes
+                                    through each engine. For every sample the latency is the number
+                                    of edges from the one that loads ``rep_addr`` to the first one
+                                    whose unpacked sample register shows its value. All 8,192
+                                    samples of each engine, from both banks and both halves of every
+                                    word, must take exactly 4 cycles.
+``tests/unit/tb_loop_delay.sv``     Two pairs of ``tracker`` instances, each pair on the same inputs
+                                    but for one difference. In the first pair the NCO frequencies
+                                    differ, and the edges from the first difference of the NCO phase
+                                    register to the first difference of the phase detector output
+                                    give the forward path. In the second pair one residual sample
+                                    differs, and the edges from the first difference of the phase
+                                    detector output to the first difference of the NCO phase give the
+                                    return path. Their sum must be exactly 9 cycles, at three points
+                                    of a pass.
+=================================== ==================================================================
+
+The NCO phase register (``theta``) and the phase detector output (``phase_error``) have no ports, so ``tb_loop_delay`` reads them by name inside the tracker. A change of those names breaks its build, which fails ``make test``.
