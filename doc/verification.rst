@@ -17,9 +17,9 @@ The design stands once as ``dut``. The testbench uses no parameter override, no 
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
 
-``core_clk`` runs at ``+period_ns`` (12.5 ns). ``ahb_hclk`` runs at twice that period and starts at a phase that differs in each run, so the two clocks never share edges. In the runs other than ``workload`` its period is also detuned by between -0.13% and +0.15%, so that the phase between the clocks drifts through every value during the run. Inputs change a fifth of a core period after the core edge and 2 ns after the AHB edge. Resets are never asserted on a rising edge of either clock.
+``core_clk`` runs at ``+period_ns`` (12.5 ns). ``ahb_hclk`` runs at twice that period and starts at a phase that differs in each run, so the two clocks never share edges. In the runs other than ``workload`` its period is also detuned by between -0.13% and +0.15%, so that the phase between the clocks drifts through every value during the run. Inputs change a fifth of a core period after the core edge and 2 ns after the AHB edge. Resets are never asserted on a rising edge of either clock. When ``ahb_hresetn`` falls, the testbench drives an IDLE transfer and zero write data at once, as a bus master that is reset with the slave.
 
-At power-up both resets are asserted. ``ahb_hresetn`` is released 1 ns after an ``ahb_hclk`` edge, after at least 10 cycles, and ``core_rst_n`` between 300 and 381 ns. ``scan_en``, ``test_mode`` and ``scan_in`` are held low. The outputs are judged from the third core edge on, because a reset that is low from time zero has no falling edge, so the design's asynchronous resets act only at the first clock edge. The runs therefore also pass from a random or all-ones start (Verilator's ``+verilator+rand+reset+2`` and ``+verilator+rand+reset+1``).
+At power-up both resets are asserted. ``ahb_hresetn`` is released 1 ns after an ``ahb_hclk`` edge, after at least 10 cycles, and ``core_rst_n`` between 300 and 381 ns. ``scan_en`` and ``scan_in`` are held low, and so is ``test_mode`` except in one step of ``both_resets``. The outputs are judged from the third core edge on, because a reset that is low from time zero has no falling edge, so the design's asynchronous resets act only at the first clock edge. The runs therefore also pass from a random or all-ones start (Verilator's ``+verilator+rand+reset+2`` and ``+verilator+rand+reset+1``).
 
 Test cases
 ----------
@@ -34,7 +34,24 @@ NAME.rec.hex    18      the expected result record
 NAME.cfg.hex    1       CONFIG for which the record was computed
 =============== ======= =====================================================
 
-A file that is missing or holds another number of words stops the run. Unless a run keeps a case's own header, every segment is sent with a new tag and start time of its own. The testbench then expects the new tag in word 0 and moves both times of arrival (words 2 and 10) by the change of start time, modulo 2^32. Bits 31:24 of header words 1 and 2 are random in every segment, because the block ignores them.
+A file that is missing or holds another number of words stops the run.
+
+Two cases are built sample by sample by ``model/gen_cases.py`` rather than drawn from random bursts, because no random collision reaches either condition. Each is separated in one pass with CONFIG 0x04000001 (pass limit 1, both loop gains zero).
+
+============ ====================================================================================
+Segment      Content and purpose
+============ ====================================================================================
+long_run     I is zero and Q is a ramp whose slope follows the preamble and sync, so that the
+             metric keeps one sign over blocks of eight samples and all eight bit phases hit for
+             eight samples in a row (1087 to 1094). A step of 20 in Q at sample 1090 gives the
+             eighth of them the largest level. The run must end after seven samples, which puts
+             the sync at 1089, and a run that goes on to the eighth puts it at 1094.
+strong       One clean long burst of amplitude 101 at zero frequency and phase, from sample 200.
+             The level of its centre bit phase passes 2,048, which exercises the upper bits of
+             the level registers, and the sync is at 903.
+============ ====================================================================================
+
+Unless a run keeps a case's own header, every segment is sent with a new tag and start time of its own. The testbench then expects the new tag in word 0 and moves both times of arrival (words 2 and 10) by the change of start time, modulo 2^32. Bits 31:24 of header words 1 and 2 are random in every segment, because the block ignores them.
 
 Checks in every run
 -------------------
@@ -61,6 +78,8 @@ Core reset         ``smp_ready`` and ``res_valid`` are low at every edge in rese
 AHB transfers      A transfer of another size or alignment gets ERROR. IDLE and BUSY transfers get a
                    zero-wait OKAY. An OKAY to a word access has at least one wait state. An ERROR
                    response is exactly one cycle with ``ahb_hreadyout`` low and one with it high.
+Test mode          While ``test_mode`` is high the resets are held released, so a low ``core_rst_n`` or
+                   ``ahb_hresetn`` changes nothing in the testbench's model.
 AHB and core reset An access gets ERROR if the core is in reset at any time from its address phase
                    to 4 ``ahb_hclk`` cycles before its end. An access whose address phase comes more
                    than 6 ``ahb_hclk`` cycles after the release gets OKAY.
@@ -106,11 +125,19 @@ core_reset      Sweeps a core reset of 200 to 225 ns over every core cycle of a 
 ahb_reset       Asserts the AHB reset six times at random points of traffic on both streams and
                 the bus, each time with an access in the first cycle after the release, which
                 must end OKAY. It then sweeps the reset at minimum length over every cycle of a
-                SCRATCH write and of a read while the engines run. All records must arrive
-                intact and the counters must keep their values.
+                SCRATCH write and of a read while the engines run, and sweeps the write once
+                more with the reset 0.7 cycle after each edge. At the step after the request
+                edge the core side has already taken the request, and the write data on the bus
+                has fallen to zero, so SCRATCH must hold the old or the new value and never zero.
+                All records must arrive intact and the counters must keep their values.
 both_resets     Asserts both resets together at their minimum lengths (200 ns and 8 cycles) at a
                 random point of traffic, then sweeps both over every cycle of a register write and
-                of a read. Two segments separated afterwards must give their records.
+                of a read. Two segments separated afterwards must give their records. Then
+                ``test_mode`` is raised and both resets are asserted. The slave must answer
+                OKAY, SCRATCH must keep and take values, and ``spare1`` is sent. Both resets are
+                released and ``test_mode`` falls 1 ns later, within the reset synchronizer's two
+                cycles. No abort word may follow, SCRATCH must keep its value and ``spare1``
+                must give its record.
 backpressure    Runs with random ``res_ready`` and gaps in ``smp_valid``. A record of engine 0 is
                 after five words for 11,000 cycles while engine 1 finishes and engine 0 takes
                 a queued segment. The record of engine 1 must then come first. Short bursts of
@@ -124,6 +151,8 @@ wrong_length    Sends eight segments of 1, 2, 5, 517, 1,027, 1,029, 1,100 and 2,
                 be counted in DROPPED, give no record and free its slot.
 frames          Separates ``short_pair``, ``long_pair`` and ``toa_ramp`` with their own headers,
                 whose times of arrival wrap past 2^32, and ``toa_ramp`` again with another start.
+                Then it sends ``long_run`` twice and ``strong`` twice, back to back, so that each
+                is separated by both engines.
 bch             Separates ``bch_errors``, whose reference flags BCH-1 on burst A and BCH-2 on burst
                 B, and ``spare1``, with random ``res_ready``.
 passes          Separates ``limit6`` (six passes, not converged) and ``early4`` (converged after
@@ -177,6 +206,33 @@ What is not checked
 ~~~~~~~~~~~~~~~~~~~
 
 ``res_data``, ``res_last`` and ``ahb_hrdata`` are not judged while they carry no transfer, because the interface leaves them open. STATUS bits 5:4 and 7 are compared only in states that hold for the whole access. Counters are compared exactly only when the block is quiet. Scan shift is not simulated here.
+
+Mutants that no test reaches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off changes the RTL one bit at a time and runs the testbench on each change. The changes below leave every port unchanged under the stimulus that the documents allow, so no run is aimed at them.
+
+=========================================== ===========================================================
+Change                                      Why no port shows it
+=========================================== ===========================================================
+``sram_512x32``: port 0 always selected     The port's clock gate passes an edge only while
+                                            ``write_enable`` is high, which selects the port anyway.
+                                            With ``scan_en`` high the gate is open, but the RTL has no
+                                            scan chains and cannot model shift.
+``replay_crossbar``: ``select_q`` without   It differs only until the first edge after the core reset.
+reset                                       The word it selects reaches only the engine's datapath
+                                            registers, and the phase error is zero outside a pass.
+``capture``: header words written to the    They land in words 1,020 to 1,023 of the slot being
+slot                                        filled, which the segment's last four words overwrite, and
+                                            no engine reads a slot before it is stored.
+``replay_reader``: bit 9 of ``rep_addr``    It changes only while ``rep_valid`` is low, so no macro is
+not held between passes                     read. The bank select that it moves reaches the engine's
+                                            datapath only outside a pass.
+``symbol_sync``: ``frame_count`` without    ``frame_count`` is cleared at every pass start, before the
+reset                                       first symbol end can use it.
+``symbol_sync``: ``sync_index`` loaded at   It ends with the same load at the end of the run, and the
+every sample of the search                  estimator uses it only in a pass that found the sync.
+=========================================== ===========================================================
 
 Unit testbenches
 ----------------

@@ -312,6 +312,85 @@ def check_case(case, outcome):
         require(outcome.passes == 3 and not outcome.converged, "limit3: pass count")
 
 
+# Segments built sample by sample
+
+CONFIG_ONE_PASS = 0x04000001
+
+
+def pack_segment(tag, freq_a, freq_b, start, sample_i, sample_q):
+    words = [tag, freq_a, freq_b, start]
+    for j in range(1024):
+        low = ((sample_q[2 * j] & 0xFF) << 8) | (sample_i[2 * j] & 0xFF)
+        high = ((sample_q[2 * j + 1] & 0xFF) << 8) | (sample_i[2 * j + 1] & 0xFF)
+        words.append((high << 16) | low)
+    return words
+
+
+def long_run_segment(tag):
+    # Shape Q so that every bit phase hits for eight samples in a row, and
+    # give the eighth sample the largest level with a step at sample 1090
+    sample_i = [0] * 2048
+    sample_q = [0] * 2048
+    for k in range(40):
+        sample_q[860 + k] = 126 * (k + 1) // 40
+    pattern = [1] * 15 + [int(b) for b in model.SYNC_BITS] + [1]
+    level = 126 * 4
+    n = 900
+    for b, bit in enumerate(pattern):
+        slope = 6 if b < 21 else 12
+        for _ in range(8):
+            level += -slope if bit else slope
+            sample_q[n] = int(level / 4)
+            n += 1
+    value = int(level / 4)
+    while value != 0:
+        value += 1 if value < 0 else -1
+        sample_q[n] = value
+        n += 1
+    sample_q[1090] += 20
+    return pack_segment(tag, 0, 0x0001A2B3, 0x00C00000, sample_i, sample_q)
+
+
+def strong_segment(tag):
+    # Send one clean burst whose centre phase level passes 2,048
+    sample_i = [0] * 2048
+    sample_q = [0] * 2048
+    frame = (0x7FFF << 129) | (0b000101111 << 120) | 0xD3A51C6EF07924B85D16A3C9E0F472
+    for k in range(200, 712):
+        sample_i[k] = 101
+    n = 712
+    for b in range(144):
+        bit = (frame >> (143 - b)) & 1
+        for k in range(8):
+            sample_i[n] = 46
+            sample_q[n] = 90 if bit ^ (k >= 4) else -90
+            n += 1
+    return pack_segment(tag, 0, 0x003C00F1, 0xFFFFFF00, sample_i, sample_q)
+
+
+def built_cases(first_tag):
+    return [
+        ("long_run", "eight hits on every phase, the strongest last; sync at 1089",
+         long_run_segment(first_tag), 1089 - model.SYNC_FIRST),
+        ("strong", "one clean burst of amplitude 101; sync at 903",
+         strong_segment(first_tag + 1), 903 - model.SYNC_FIRST),
+    ]
+
+
+def write_built_cases(out_dir, first_tag):
+    rows = []
+    for name, description, words, tau in built_cases(first_tag):
+        _, record = model.separate(words, CONFIG_ONE_PASS)
+        require((record[2] - words[3]) & 0xFFFFFFFF == tau, f"{name}: burst A time of arrival")
+        require(record[1] & 0x1 == 1, f"{name}: burst A sync")
+        model.write_hex(out_dir / f"{name}.seg.hex", words, GENERATOR)
+        model.write_hex(out_dir / f"{name}.rec.hex", record, GENERATOR)
+        model.write_hex(out_dir / f"{name}.cfg.hex", [CONFIG_ONE_PASS], GENERATOR)
+        rows.append([name, f"{CONFIG_ONE_PASS:08x}", "1", "0"] + ["-"] * 10 + [description])
+        print(f"{name:11s} passes 1 sync at {tau + model.SYNC_FIRST}", flush=True)
+    return rows
+
+
 # Output
 
 def yes_no(flag):
@@ -336,6 +415,7 @@ def write_cases(out_dir):
         rows.append(row)
         print(f"{case.name:11s} passes {outcome.passes} converged {outcome.converged} "
               f"frames {yes_no(outcome.bursts[0].equal)}/{yes_no(outcome.bursts[1].equal)}", flush=True)
+    rows += write_built_cases(out_dir, TAG_BASE + 0x100)
 
     header = ["name", "config", "passes", "converged"]
     for label in ("a", "b"):

@@ -6,7 +6,7 @@ module tb_separator;
   timeprecision 1ps;
 
   // Interface sizes and fixed words
-  localparam int CASES = 16;
+  localparam int CASES = 18;
   localparam int SEGMENT_WORDS = 1028;
   localparam int RECORD_WORDS = 18;
   localparam int SLOTS = 4;
@@ -202,7 +202,7 @@ module tb_separator;
     string path;
     case_names = '{"work0", "work1", "work2", "work3", "short_pair", "long_pair",
                    "bch_errors", "limit6", "early4", "r4_late", "limit3", "toa_ramp",
-                   "spare0", "spare1", "spare2", "spare3"};
+                   "spare0", "spare1", "spare2", "spare3", "long_run", "strong"};
     for (int c = 0; c < CASES; c++) begin
       path = {"tests/cases/", case_names[c], ".seg.hex"};
       load_hex(path, SEGMENT_WORDS);
@@ -389,6 +389,15 @@ module tb_separator;
   bit          release_watch;
   int          release_edges;
 
+  // Test mode holds both resets released inside the block
+  function automatic bit core_in_reset();
+    return !core_rst_n && !test_mode;
+  endfunction
+
+  function automatic bit ahb_in_reset();
+    return !ahb_hresetn && !test_mode;
+  endfunction
+
   // Clear everything that a core reset clears
   function automatic void core_reset_model();
     for (int s = 0; s < segment_count; s++) begin
@@ -428,15 +437,17 @@ module tb_separator;
   endfunction
 
   always @(negedge core_rst_n) begin
-    if (monitor_on) begin
+    if (monitor_on && !test_mode) begin
       core_reset_model();
     end
   end
 
   always @(posedge core_rst_n) begin
-    core_high_time = $realtime;
-    release_watch = 1;
-    release_edges = 0;
+    if (!test_mode) begin
+      core_high_time = $realtime;
+      release_watch = 1;
+      release_edges = 0;
+    end
   end
 
   // Record checks that follow from the interface alone
@@ -695,7 +706,7 @@ module tb_separator;
   always @(posedge core_clk) begin
     core_cycle++;
     if (monitor_on) begin
-      if (!core_rst_n) begin
+      if (core_in_reset()) begin
         if (smp_ready) begin
           fail("smp_ready is high while the core is in reset");
         end
@@ -931,7 +942,7 @@ module tb_separator;
   task automatic wait_core_flag();
     int n;
     n = 0;
-    while (!core_rst_n || $realtime - core_high_time <= (AHB_FLAG_CYCLES + 1) * ahb_period) begin
+    while (core_in_reset() || $realtime - core_high_time <= (AHB_FLAG_CYCLES + 1) * ahb_period) begin
       @(posedge ahb_hclk);
       n++;
       if (n > 1000) begin
@@ -982,11 +993,11 @@ module tb_separator;
     end
 
     // Core reset windows
-    low_end = core_rst_n ? core_high_time : $realtime;
+    low_end = core_in_reset() ? $realtime : core_high_time;
     error_required = core_low_time <= $realtime - AHB_ERROR_GRACE * ahb_period && low_end >= data_start_time;
-    okay_required = core_rst_n && core_high_time > core_low_time &&
+    okay_required = !core_in_reset() && core_high_time > core_low_time &&
                     data_start_time - core_high_time > AHB_FLAG_CYCLES * ahb_period;
-    touched = snap_resets != core_reset_count || !core_rst_n;
+    touched = snap_resets != core_reset_count || core_in_reset();
     if (error_required && !error) begin
       fail($sformatf("access at 0x%03h during the core reset ended OKAY", addr));
     end
@@ -1027,7 +1038,7 @@ module tb_separator;
       end
       ADDR_CONFIG: begin
         if (data == config_model || (touched && data == snap_config) || (config_open && data == config_other)) begin
-          config_model = core_rst_n && !touched ? data : config_model;
+          config_model = !core_in_reset() && !touched ? data : config_model;
           config_open = 0;
         end
         else begin
@@ -1056,7 +1067,7 @@ module tb_separator;
       end
       ADDR_SCRATCH: begin
         if (data == scratch_model || (touched && data == snap_scratch) || (scratch_open && data == scratch_other)) begin
-          scratch_model = core_rst_n && !touched ? data : scratch_model;
+          scratch_model = !core_in_reset() && !touched ? data : scratch_model;
           scratch_open = 0;
         end
         else begin
@@ -1077,7 +1088,7 @@ module tb_separator;
         !(data_command.trans == TRANS_NONSEQ || data_command.trans == TRANS_SEQ)) begin
       return;
     end
-    if (snap_resets != core_reset_count || !core_rst_n) begin
+    if (snap_resets != core_reset_count || core_in_reset()) begin
       return;
     end
     if (data_command.addr == ADDR_CONFIG) begin
@@ -1118,7 +1129,7 @@ module tb_separator;
       sampled_data = ahb_hrdata;
 
       // Transfers cut by the AHB reset
-      if (!ahb_hresetn) begin
+      if (ahb_in_reset()) begin
         if (data_valid) begin
           ahb_cut_seen += data_command.sel;
           ahb_cut_write();
@@ -1180,7 +1191,7 @@ module tb_separator;
 
       // Drive the next cycle
       #(ahb_skew * 1ns);
-      if (ahb_hresetn && !address_valid && ahb_queue.size() > 0) begin
+      if (!ahb_in_reset() && !address_valid && ahb_queue.size() > 0) begin
         address_command = ahb_queue.pop_front();
         address_valid = 1;
       end
@@ -1198,9 +1209,18 @@ module tb_separator;
         ahb_hsize = 3'(random_word());
         ahb_haddr = 12'(random_word());
       end
-      ahb_hwdata = data_valid && data_command.write ? data_command.wdata : random_word();
+      ahb_hwdata = !ahb_in_reset() && data_valid && data_command.write ? data_command.wdata : random_word();
       data_ours = data_valid && data_command.sel;
       other_ready = !data_valid || data_command.sel || other_left == 0;
+    end
+  end
+
+  // A master in reset drives IDLE at once, and its write data falls to zero
+  always @(negedge ahb_hresetn) begin
+    if (bench_started && !test_mode) begin
+      ahb_hsel = 1'b0;
+      ahb_htrans = TRANS_IDLE;
+      ahb_hwdata = 32'h0;
     end
   end
 
@@ -1359,8 +1379,9 @@ module tb_separator;
 
   // Assert resets in each cycle of a register crossing. The access is issued
   // one nanosecond after edge 0, its address phase is sampled at edge 1, and
-  // the resets fall step after step from there.
-  task automatic crossing_sweep(bit use_core, bit use_ahb, bit write_access);
+  // the resets fall step after step from there, an AHB reset that fraction
+  // of a cycle after each edge.
+  task automatic crossing_sweep(bit use_core, bit use_ahb, bit write_access, real fraction = 0.0);
     int span;
     int id;
     int first;
@@ -1388,7 +1409,7 @@ module tb_separator;
       else begin
         id = ahb_issue_read(k % 2 == 0 ? ADDR_SCRATCH : ADDR_ID);
       end
-      offset = use_ahb ? k * step : 1.5 + (k + 0.1 + 0.8 * (random_word() % 1000) / 1000.0) * step;
+      offset = use_ahb ? (k + fraction) * step : 1.5 + (k + 0.1 + 0.8 * (random_word() % 1000) / 1000.0) * step;
       #(offset * 1ns);
 
       // Resets, each at its minimum length when together
@@ -1430,8 +1451,8 @@ module tb_separator;
         fail($sformatf("SCRATCH changed to 0x%08h by a cut read", data));
       end
     end
-    note($sformatf("reset sweep (core %0d, AHB %0d, %s) over %0d steps done", use_core, use_ahb,
-                   write_access ? "write" : "read", steps + 1));
+    note($sformatf("reset sweep (core %0d, AHB %0d, %s, %0.1f cycle late) over %0d steps done", use_core, use_ahb,
+                   write_access ? "write" : "read", fraction, steps + 1));
   endtask
 
   // Core reset in the middle of traffic, with an access in the first ahb_hclk
@@ -1743,10 +1764,68 @@ module tb_separator;
     background_on = 0;
     crossing_sweep(0, 1, 1);
     crossing_sweep(0, 1, 0);
+
+    // The reset falls after the core side has taken the request, while the
+    // bus drops the write data
+    crossing_sweep(0, 1, 1, 0.7);
     background_on = 1;
     wait_records();
     background_on = 0;
     check_counters("after the AHB resets");
+  endtask
+
+  // Assert both resets in test mode, which holds them released inside the
+  // block, and leave test mode one nanosecond after releasing them. Nothing may
+  // be reset: no abort word, SCRATCH kept, and a segment sent during the resets
+  // gets its record.
+  task automatic test_mode_resets();
+    logic [31:0] value;
+    logic [31:0] data;
+    bit error;
+    int s;
+    ahb_idle_bus();
+    wait_records();
+    value = random_word();
+    write_register(ADDR_SCRATCH, value, "SCRATCH");
+    off_edges();
+    test_mode = 1'b1;
+    note("test_mode high");
+    #3ns;
+    off_edges();
+    core_rst_n = 1'b0;
+    ahb_hresetn = 1'b0;
+    note("both resets asserted in test mode");
+
+    // The core and the AHB slave must keep working
+    wait_core(4);
+    if (!smp_ready) begin
+      fail("smp_ready is low in test mode with the core reset asserted");
+    end
+    ahb_read(ADDR_SCRATCH, data, error);
+    if (error || data != value) begin
+      fail($sformatf("SCRATCH reads 0x%08h (error %0d) in test mode with both resets asserted", data, error));
+    end
+    value = ~value;
+    ahb_write(ADDR_SCRATCH, value, error);
+    ahb_read(ADDR_SCRATCH, data, error);
+    if (error || data != value) begin
+      fail($sformatf("SCRATCH reads 0x%08h (error %0d) after a write in test mode", data, error));
+    end
+    s = queue_segment("spare1");
+    wait_stored(s);
+    note("segment received with the core reset asserted in test mode");
+
+    // Release both resets, then leave test mode within the same core cycle
+    @(posedge ahb_hclk);
+    #1ns;
+    ahb_hresetn = 1'b1;
+    off_edges();
+    core_rst_n = 1'b1;
+    #1ns;
+    test_mode = 1'b0;
+    note("resets released, test_mode low 1 ns later");
+    wait_records();
+    expect_register(ADDR_SCRATCH, value, "SCRATCH after test mode");
   endtask
 
   task automatic run_both_resets();
@@ -1779,6 +1858,7 @@ module tb_separator;
     wait_records();
     background_on = 0;
     check_counters("after both resets");
+    test_mode_resets();
   endtask
 
   task automatic run_backpressure();
@@ -1899,6 +1979,16 @@ module tb_separator;
     void'(queue_segment("toa_ramp"));
     wait_records();
     check_counters("after the frames");
+
+    // Send each built segment twice, so that both engines separate it
+    program_config(case_config[case_index("long_run")]);
+    void'(queue_segment("long_run"));
+    void'(queue_segment("long_run"));
+    void'(queue_segment("strong"));
+    void'(queue_segment("strong"));
+    wait_records();
+    program_config(CONFIG_RESET);
+    check_counters("after the built segments");
   endtask
 
   task automatic run_bch();
@@ -1964,6 +2054,36 @@ module tb_separator;
         fail($sformatf("watchdog after %0.0f us", limit_us));
       end
     join_none
+  endtask
+
+  // Power-up resets, the AHB reset from the third core cycle
+  // Wait on flags rather than a join, because Verilator's split of a long
+  // initial block loses the join's state at this point
+  bit power_up_core_done;
+  bit power_up_ahb_done;
+  bit power_up_time_done;
+
+  task automatic power_up_resets();
+    power_up_core_done = 0;
+    power_up_ahb_done = 0;
+    power_up_time_done = 0;
+    fork
+      begin
+        wait_core(3);
+        core_reset_model();
+        monitor_on = 1;
+        power_up_core_done = 1;
+      end
+      begin
+        ahb_reset_for(AHB_RESET_MIN_CYCLES + 2);
+        power_up_ahb_done = 1;
+      end
+      begin
+        #((CORE_RESET_MIN_NS + 100.0 + 7.3 * run_index) * 1ns);
+        power_up_time_done = 1;
+      end
+    join_none
+    wait (power_up_core_done && power_up_ahb_done && power_up_time_done);
   endtask
 
   initial begin : main
@@ -2051,15 +2171,7 @@ module tb_separator;
     // from the third.
     bench_started = 1;
     monitor_on = 0;
-    fork
-      begin
-        wait_core(3);
-        core_reset_model();
-        monitor_on = 1;
-      end
-      ahb_reset_for(AHB_RESET_MIN_CYCLES + 2);
-      #((CORE_RESET_MIN_NS + 100.0 + 7.3 * run_index) * 1ns);
-    join
+    power_up_resets();
     core_rst_n = 1'b1;
     note("resets released");
     wait_abort();
