@@ -195,3 +195,170 @@ What is not done yet
 --------------------
 
 The clock tree, timing and hold repair, routing and the engine's abstract and timing views are not part of this flow yet. No slack above has seen a clock tree or extracted parasitics, and the ``shift`` mode has been checked by check_setup and the early sign-off run only.
+
+Back end
+--------
+
+The back end takes ``build/engine/placed.odb`` through the clock tree, global and detailed routing and fill to ``build/engine/6_final.odb`` and its GDS, and then writes the views that the top places. It follows the same rule as the stages before it, so a stage reruns only when the content of its script, the SDC, ``flow/engine/load.tcl``, ``flow/engine/back_end.tcl`` or its input database changes. Every back-end stage runs at 8 threads whatever ``THREADS`` says, because the router and the resizer give another layout at another thread count.
+
+=========================  ===================================================================
+Target                     Result
+=========================  ===================================================================
+``make cts-engine``        ``build/engine/cts.odb``, with the clock tree and timing repair
+``make route-engine``      ``build/engine/6_final.odb``, ``.def``, ``.v`` and the extracted SPEF
+``make gds-engine``        ``build/engine/6_final.gds``
+``make views-engine``      ``engine.lef``, ``engine_ss.lib`` and ``engine_ff.lib``
+``make picture-engine``    ``build/engine/engine.png``, a picture of the routing
+``make final-engine``      the GDS and the views
+=========================  ===================================================================
+
+===================  ===================================  =============================================
+Stage                Script                               Database
+===================  ===================================  =============================================
+clock tree           ``flow/engine/cts.tcl``              ``build/engine/cts.odb``
+global route         ``flow/engine/global_route.tcl``     ``build/engine/global_route.odb``
+detailed route       ``flow/engine/detail_route.tcl``     ``build/engine/routed.odb``
+finish               ``flow/engine/finish.tcl``           ``build/engine/6_final.odb``
+GDS                  ``flow/engine/gds.py``               ``build/engine/6_final.gds``
+views                ``flow/engine/views.tcl``,           ``build/engine/engine.lef``, ``engine_*.lib``
+                     ``flow/engine/abstract.py``
+===================  ===================================  =============================================
+
+Each stage writes a summary of its timing, skew and area to ``build/engine/reports/STAGE.txt``, with setup judged at ss_100C_1v60 and hold at ff_n40C_1v95, in both modes.
+
+Wire parasitics
+~~~~~~~~~~~~~~~
+
+Sign-off extracts the slow corner with the kit's ``rules.openrcx.sky130A.max.calibre`` and the fast corner with its ``min`` rules. The flow estimates wires with the same spread. ``set_calibre_rc`` in ``flow/engine/back_end.tcl`` scales the platform's per-layer values, which were correlated against the platform's own rules file, by the ratio between that file and each calibre file. The resistance ratio comes from the tables for a minimum-width wire, and the capacitance ratio is the mean over every shared table row for a wire with a neighbour on each side.
+
+==========  ==========  ===========  ==========  ===========
+Layer       Slow R      Slow C       Fast R      Fast C
+==========  ==========  ===========  ==========  ===========
+met1        × 1.381     × 1.129      × 0.777     × 0.947
+met2        × 1.363     × 1.132      × 0.767     × 0.952
+met3        × 1.397     × 1.093      × 0.764     × 0.939
+met4        × 1.382     × 1.110      × 0.755     × 0.951
+==========  ==========  ===========  ==========  ===========
+
+The finish stage extracts the routed layout with both rule files into ``6_final.slow.spef`` and ``6_final.fast.spef``. Its slack equals sign-off's to within 2 ps.
+
+Clock tree
+~~~~~~~~~~
+
+``scan_en`` is buffered first. Both modes hold it by case analysis, and ``repair_design`` leaves a constant net alone, so after global placement it still drove 2,351 pins from one buffer with a slew of 50.8 ns. The stage lifts the case analysis while ``repair_design`` runs, which puts 61 buffers on it. This belongs in global placement, and it is done here until it moves there.
+
+``clock_tree_synthesis`` then builds the tree from ``clkbuf_16`` cells. It treats the 14 clock gates that synthesis inferred as macro sinks and gives the registers behind each gate a small tree of their own. The stage sets ``::clock_tree_built``, reads the SDC again, legalizes, and repairs setup and then hold with a margin of 0.1 ns at both corners. It repeats the hold repair in the ``shift`` mode, because the chains run from ``Q`` to ``SCD`` with nothing between. In practice the first hold repair already fixes the ``SCD`` endpoints, since the kit's scan flip-flops keep their ``SCD`` hold check under the ``func`` case analysis. The hold repair adds 177 delay cells, and their place on the reset path from ``rst_n`` makes the recovery check the worst setup-type path of the block.
+
+Routing
+~~~~~~~
+
+Global routing uses met1 to met4 for signals and met3 to met4 for the clock, with these layer adjustments.
+
+=======  ==========
+Layer    Adjustment
+=======  ==========
+met1     0.6
+met2     0.45
+met3     0.2
+met4     0.15
+=======  ==========
+
+The adjustments are set in the routing stage only, so that the placer never sees them. After ``repair_design`` and timing repair with global-route parasitics, ``repair_antennas -iterations 5 -ratio_margin 30`` inserts 144 diodes. Detailed routing then runs until the router reports no violation. Routing leaves a few antenna violations on long nets (three in the current run), so the stage repairs them with one pass of ``repair_antennas`` and routes again, up to three rounds. It stops if a violation or an unrouted net remains.
+
+The finish stage fills every row with ``fill_8`` to ``fill_1``, writes the database, the DEF and the netlist without fill and tap cells (``6_final.v``), and extracts the layout. The database and the DEF are written before the extraction, because extraction drops the router's patches from the block.
+
+GDS
+~~~
+
+``flow/engine/gds.py`` streams the DEF with KLayout and replaces each cell's abstract by its layout from the platform's ``sky130_fd_sc_hd.gds``. It writes a run-time copy of the platform's ``sky130hd.lyt`` to ``build/engine/klayout.lyt`` with three changes:
+
+* the LEF paths are counted from the DEF's folder, which is how KLayout reads them,
+* KLayout reads only the listed LEFs, because it would otherwise also read ``engine.lef`` from that folder and stop on a duplicate macro,
+* DEF fill on met1 to met5 goes to the kit's fill datatype (28), which the platform's map leaves out.
+
+A LEF that is not found costs only warnings in KLayout, so the script checks that every via of the DEF's routing has geometry. It also fails on a cell with no layout. Both checks were seen to fail, once without the technology LEF and once with the SRAM's GDS in place of the cells'.
+
+Views for the top
+~~~~~~~~~~~~~~~~~
+
+``make views-engine`` writes ``build/engine/views.sdc``, a copy of the SDC without ``set_driving_cell``, because ``write_timing_model`` would otherwise count the clock port's driver into every arc. It then runs ``flow/engine/views.tcl`` once for each corner, in a session with that corner alone and its own SPEF. With both corners loaded, the fast view would take the slow corner's clock-to-output.
+
+The case analysis on ``scan_en`` and ``test_mode`` is lifted in these sessions, so the views keep the shift arcs that the top's own modes need. The Liberty files have setup and hold on 115 inputs (the recovery and removal of ``rst_n`` become setup and hold) and a clock-to-output arc on all 50 outputs.
+
+``write_abstract_lef -bloat_occupied_layers`` writes the abstract, and ``flow/engine/abstract.py`` makes ``engine.lef`` from it. It gives every input pin ``ANTENNAGATEAREA 0.06``, because the abstract carries no antenna data and the top's repair would not see the nets into the engine. It also opens the met4 obstruction over the 21 supply straps, with 0.3 um of spacing, so that the top's vias onto the straps do not lie in an obstruction. It fails when a pin lies above met4 or a supply pin has no strap over the full height.
+
+=====================  ================================================================
+View                   Content
+=====================  ================================================================
+``engine.lef``         483.92 × 484.16 um, signal pins on met2 and met3, ``vccd1`` (10
+                       straps) and ``vssd1`` (11 straps) on met4, obstructions up to met4
+``engine_ss.lib``      ss_100C_1v60 with max RC, ``out_valid`` valid 3.12 ns after the clock
+``engine_ff.lib``      ff_n40C_1v95 with min RC, ``out_valid`` valid 1.11 ns after the clock
+=====================  ================================================================
+
+Note that ``flow/separator.mk`` looks for ``engine_slow.lib`` and not for these names.
+
+Results
+~~~~~~~
+
+The figures below come from the stage summaries. Setup is at ss_100C_1v60 and counts the recovery checks, and hold is at ff_n40C_1v95, both in the ``func`` mode, which binds them. Cell area leaves out taps and fill, and utilization counts taps.
+
+=================  ============  =====  ===========  ========  ==========  ============  ===========
+Stage              Setup WNS     TNS    Worst hold   Overflow  Router DRC  Cell area     Utilization
+=================  ============  =====  ===========  ========  ==========  ============  ===========
+clock tree built   +1.885 ns     0      -0.116 ns                          137,810 um2   63.2%
+clock tree         +1.061 ns     0      +0.100 ns                          139,599 um2   64.0%
+global route       +0.603 ns     0      +0.108 ns    0                     139,965 um2   64.2%
+final, extracted   +1.292 ns     0      +0.108 ns    0         0           139,996 um2   64.2%
+=================  ============  =====  ===========  ========  ==========  ============  ===========
+
+Before ``scan_en`` was buffered, the first run of the clock tree stage gave the same slack but 2,351 slew violations of 50.8 ns on the ``SCE`` pins. That run decided the buffering above.
+
+=============  =======  ===========  ===========  ============  ============
+Corner         Mode     Setup        Hold         Recovery      Removal
+=============  =======  ===========  ===========  ============  ============
+ss_100C_1v60   func     +1.881 ns    +0.556 ns    +1.291 ns     +1.032 ns
+ff_n40C_1v95   func     +3.803 ns    +0.108 ns    +3.347 ns     +0.388 ns
+ss_100C_1v60   shift    +17.106 ns   +0.556 ns    +16.291 ns    +1.032 ns
+ff_n40C_1v95   shift    +18.803 ns   +0.108 ns    +18.347 ns    +0.388 ns
+=============  =======  ===========  ===========  ============  ============
+
+Sign-off read these after routing, from its own extraction. The worst setup path between registers is still the window path into ``u_estimator/correction_high[15]``. The worst hold path ends on an ``SCD`` pin, at exactly the margin that the repair aimed for. The clock reaches the registers 2.14 ns after the port at ss_100C_1v60, with 0.35 ns of skew. The registers at the ports lie within 0.248 ns of their mean at that corner, which is close to the limit of 0.3 ns.
+
+The run times below were measured at 8 threads on the shared machine.
+
+================  ==========
+Stage             Time
+================  ==========
+clock tree        50 s to 59 s
+global route      146 s
+detailed route    918 s to 1,238 s
+finish            38 s to 41 s
+GDS               3 s
+views             29 s
+================  ==========
+
+The first detailed route reaches no violation in six passes (10 minutes), and the route after the antenna diodes needs four more (about 3 minutes). The whole back end takes about 20 minutes, and a rerun from ``placed.odb`` gave a byte-identical ``6_final.odb``, GDS and ``engine.lef``.
+
+Sign-off
+~~~~~~~~
+
+The whole engine was signed off with
+
+.. code-block:: sh
+
+   signoff run signoff/engine.toml --out build/signoff_engine_full -j 8
+
+which took about 13 minutes and gave SIGNOFF FAIL. Every layout, deck and timing check passed, among them drc, lvs, routing, antenna, grid, ir (0.012% of drop), power (16.6 mW), clocks and slack. None of the failing items comes from the back end.
+
+===========  ===========================  ==============================================================
+Check        Item                         Cause
+===========  ===========================  ==============================================================
+structure    ``unread_input``             ``test_mode`` drives nothing inside the engine
+equiv        ``outputs``, ``registers``   scan insertion is not listed under ``[[inserted]]``
+rtl          ``outputs``, ``registers``   scan as above, and 30 bits of ``u_tracker/u_symbol_sync``
+                                          ``phase_levels``, which the netlist names apart from the RTL
+record       ``run``                      ``runs/signoff.csv`` has no row for the engine yet
+===========  ===========================  ==============================================================
+
+The back end needs no ECO stage at present, since nothing in the routed database fails.

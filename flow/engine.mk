@@ -104,3 +104,77 @@ ci-engine-gpl:
 	  $(addprefix $(ENGINE_BUILD)/logs/,floorplan.log pdn.log scan.log global_place.log check_func.log check_shift.log)
 
 FORCE:
+
+# Engine back end
+# Every back-end stage runs at a fixed thread count, because the router's and
+# the resizer's results depend on it, so a rerun at another count would give
+# another layout.
+BACK_END_THREADS := 8
+BACK_END_COMMON := $(ENGINE_COMMON) flow/engine/back_end.tcl
+
+.PHONY: cts-engine route-engine gds-engine views-engine final-engine picture-engine
+
+define back_end_stage
+$(ENGINE_BUILD)/$(1).hash: $(3) FORCE
+	$$(call content_hash,$(3))
+
+$(ENGINE_BUILD)/$(1).odb: $(ENGINE_BUILD)/$(1).hash
+	@mkdir -p $(ENGINE_BUILD)/logs
+	@start=$$$$(date +%s); set -o pipefail; ENGINE_BUILD=$(ENGINE_BUILD) \
+	  openroad -exit -no_splash -threads $(BACK_END_THREADS) $(2) 2>&1 | tee $(ENGINE_BUILD)/logs/$(1).log; \
+	  status=$$$$?; echo "Stage $(1) took $$$$(( $$$$(date +%s) - start )) s" | tee -a $(ENGINE_BUILD)/logs/$(1).log; \
+	  exit $$$$status
+endef
+
+$(eval $(call back_end_stage,cts,flow/engine/cts.tcl,$(ENGINE_BUILD)/placed.odb flow/engine/cts.tcl $(BACK_END_COMMON)))
+$(eval $(call back_end_stage,global_route,flow/engine/global_route.tcl,$(ENGINE_BUILD)/cts.odb flow/engine/global_route.tcl $(BACK_END_COMMON)))
+$(eval $(call back_end_stage,routed,flow/engine/detail_route.tcl,$(ENGINE_BUILD)/global_route.odb flow/engine/detail_route.tcl $(BACK_END_COMMON)))
+$(eval $(call back_end_stage,6_final,flow/engine/finish.tcl,$(ENGINE_BUILD)/routed.odb flow/engine/finish.tcl $(BACK_END_COMMON)))
+
+cts-engine: $(ENGINE_BUILD)/cts.odb
+route-engine: $(ENGINE_BUILD)/6_final.odb
+
+# GDS
+# KLayout streams the DEF that the finish stage writes with the database.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+ENGINE_GDS := $(ENGINE_BUILD)/6_final.gds
+
+$(ENGINE_BUILD)/gds.hash: $(ENGINE_BUILD)/6_final.odb FORCE
+	$(call content_hash,$(ENGINE_BUILD)/6_final.def flow/engine/gds.py)
+
+$(ENGINE_GDS): $(ENGINE_BUILD)/gds.hash
+	set -o pipefail; $(PYTHON_EXE) flow/engine/gds.py --def $(ENGINE_BUILD)/6_final.def --top engine \
+	  --template $(PLATFORM_DIR)/sky130hd.lyt --technology $(ENGINE_BUILD)/klayout.lyt \
+	  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	  --gds $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds --out $@ 2>&1 | tee $(ENGINE_BUILD)/logs/gds.log
+
+gds-engine: $(ENGINE_GDS)
+
+# Views for the top
+# Each Liberty view is written in a session with its own corner alone.
+ENGINE_VIEWS := $(ENGINE_BUILD)/engine.lef $(ENGINE_BUILD)/engine_ss.lib $(ENGINE_BUILD)/engine_ff.lib
+
+$(ENGINE_BUILD)/views.hash: $(ENGINE_BUILD)/6_final.odb FORCE
+	$(call content_hash,$(ENGINE_BUILD)/6_final.odb $(ENGINE_BUILD)/6_final.slow.spef $(ENGINE_BUILD)/6_final.fast.spef \
+	  flow/engine/engine.sdc flow/engine/views.tcl flow/engine/abstract.py)
+
+$(ENGINE_VIEWS) &: $(ENGINE_BUILD)/views.hash
+	@mkdir -p $(ENGINE_BUILD)/logs
+	echo "# Written by flow/engine.mk from flow/engine/engine.sdc, without its driving cell" > $(ENGINE_BUILD)/views.sdc
+	grep -v '^set_driving_cell ' flow/engine/engine.sdc >> $(ENGINE_BUILD)/views.sdc
+	@if cmp -s <(tail -n +2 $(ENGINE_BUILD)/views.sdc) flow/engine/engine.sdc; then echo "No set_driving_cell in flow/engine/engine.sdc"; exit 1; fi
+	set -o pipefail; for corner in slow fast; do \
+	  ENGINE_BUILD=$(ENGINE_BUILD) VIEW_CORNER=$$corner openroad -exit -no_splash -threads $(BACK_END_THREADS) \
+	    flow/engine/views.tcl 2>&1 | tee $(ENGINE_BUILD)/logs/views_$$corner.log || exit 1; \
+	done
+	$(PYTHON) flow/engine/abstract.py $(ENGINE_BUILD)/engine_abstract.lef $(ENGINE_BUILD)/engine.lef
+
+views-engine: $(ENGINE_VIEWS)
+
+# Picture
+$(ENGINE_BUILD)/engine.png: $(ENGINE_GDS) flow/engine/picture.py
+	$(PYTHON_EXE) flow/engine/picture.py --gds $(ENGINE_GDS) --layers $(PLATFORM_DIR)/sky130hd.lyp --out $@
+
+picture-engine: $(ENGINE_BUILD)/engine.png
+
+final-engine: gds-engine views-engine

@@ -28,3 +28,15 @@ load_ff = 10
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+
+# scan chains are stitched after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan insertion replaces the flip-flops and stitches four chains after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the engine has no reset or clock of its own to hold in test mode; the top holds the engine's reset released"

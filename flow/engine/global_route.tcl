@@ -1,0 +1,48 @@
+# Engine global route
+
+source flow/engine/load.tcl
+source flow/engine/back_end.tcl
+set ::clock_tree_built 1
+read_stage cts
+set_calibre_rc
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Route on met1 to met4
+# The adjustments keep more of met1 and met2 free for pin access than the
+# platform's flat 0.2. They are set here only, so the placer never sees them.
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_global_routing_layer_adjustment met1 0.6
+set_global_routing_layer_adjustment met2 0.45
+set_global_routing_layer_adjustment met3 0.2
+set_global_routing_layer_adjustment met4 0.15
+pin_access
+global_route -congestion_report_file $build/reports/global_route_congestion.rpt -verbose
+
+# Repair with routed parasitics
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/global_route_repair_design.rpt
+
+# Repair timing in both modes
+estimate_parasitics -global_routing
+set hold_margin 0.1
+repair_timing -setup -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+use_mode shift
+repair_timing -hold -hold_margin $hold_margin -verbose
+use_mode func
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/global_route_repair_timing.rpt
+
+# Protect long nets with diodes
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $build/reports/global_route_antennas.txt
+global_connect
+
+estimate_parasitics -global_routing
+report_back_end global_route
+write_stage global_route
