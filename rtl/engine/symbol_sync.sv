@@ -29,8 +29,8 @@ module symbol_sync (
   logic               early_decision;
   logic [12:0]        early_magnitude;
 
-  logic [22:0]        phase_decisions [0:7];
-  logic [14:0]        phase_levels [0:7];
+  logic [7:0][22:0]   phase_decisions;
+  logic [7:0][14:0]   phase_levels;
   logic [22:0]        mismatch;
   logic [4:0]         mismatch_count;
   logic [14:0]        new_level;
