@@ -1,1 +1,103 @@
-# separator targets
+# Separator targets
+
+.PHONY: place-separator check-macros check-floorplan utilization-separator
+
+SEPARATOR_BUILD := $(BUILD)/separator
+SEPARATOR_NETLIST ?= $(BUILD)/separator/1_synth.v
+ENGINE_NETLIST ?= $(ENGINE_BUILD)/1_synth.v
+TYPICAL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_LEF := $(PLATFORM_BUILD)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+SRAM_LIB := $(PLATFORM_BUILD)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+
+# Engine views
+# The engine's placed abstract and slow timing view take over from the stand-in
+# as soon as the engine flow has written them. They are read as they stand, and
+# only the stand-in is made here, so that this level never starts the engine's
+# own back end.
+ENGINE_ABSTRACT ?= $(ENGINE_BUILD)/engine.lef
+ENGINE_VIEW ?= $(ENGINE_BUILD)/engine_ss.lib
+ENGINE_LEF := $(if $(wildcard $(ENGINE_ABSTRACT)),$(ENGINE_ABSTRACT),$(SEPARATOR_BUILD)/engine_standin.lef)
+ENGINE_LIB := $(if $(wildcard $(ENGINE_VIEW)),$(ENGINE_VIEW),$(SEPARATOR_BUILD)/engine_standin.lib)
+ENGINE_MADE_HERE := $(filter $(SEPARATOR_BUILD)/%,$(ENGINE_LEF) $(ENGINE_LIB))
+
+$(SEPARATOR_BUILD)/engine_standin.lef $(SEPARATOR_BUILD)/engine_standin.lib &: flow/separator/engine_standin.py scripts/utilization.py $(ENGINE_NETLIST) rtl/engine/engine.sv
+	$(PYTHON) flow/separator/engine_standin.py --netlist $(ENGINE_NETLIST) --liberty $(TYPICAL_LIB) --rtl rtl/engine/engine.sv \
+	  --lef $(SEPARATOR_BUILD)/engine_standin.lef --lib $(SEPARATOR_BUILD)/engine_standin.lib
+
+# Outline from the synthesized area
+$(SEPARATOR_BUILD)/outline.tcl: scripts/utilization.py $(SEPARATOR_NETLIST) $(ENGINE_NETLIST)
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/utilization.py --liberty $(TYPICAL_LIB) --separator-netlist $(SEPARATOR_NETLIST) \
+	  --engine-netlist $(ENGINE_NETLIST) --outline $@
+
+# Stages
+# Each stage reads the database of the one before and writes its own. Its hash
+# file is rewritten only when the content of its inputs changes, so the stage
+# follows content rather than file dates.
+define separator_hash
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "Inputs of $(@F) changed"; fi
+endef
+
+SEPARATOR_ENV := PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd SDC=flow/separator/separator.sdc \
+  NETLIST=$(SEPARATOR_NETLIST) OUTLINE=$(SEPARATOR_BUILD)/outline.tcl RECORD=$(SEPARATOR_BUILD)/floorplan.json \
+  SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) ENGINE_LEF=$(ENGINE_LEF) ENGINE_LIB=$(ENGINE_LIB) \
+  REPORTS=$(SEPARATOR_BUILD)/reports
+SEPARATOR_VIEWS := flow/separator/separator.sdc flow/separator/libraries.tcl $(SRAM_LIB) $(ENGINE_MADE_HERE)
+
+define separator_stage
+$(SEPARATOR_BUILD)/$(1).hash: $(3) FORCE
+	$$(call separator_hash,$(3) $(ENGINE_LEF) $(ENGINE_LIB))
+
+$(SEPARATOR_BUILD)/$(1).odb: $(SEPARATOR_BUILD)/$(1).hash
+	@mkdir -p $(SEPARATOR_BUILD)/logs
+	set -o pipefail; $(SEPARATOR_ENV) IN=$(4) OUT=$$@ \
+	  openroad -exit -no_init -no_splash -threads $$(THREADS) $(2) 2>&1 | tee $(SEPARATOR_BUILD)/logs/$(1).log
+endef
+
+$(eval $(call separator_stage,floorplan,flow/separator/floorplan.tcl,\
+  $(SEPARATOR_NETLIST) $(SEPARATOR_BUILD)/outline.tcl flow/separator/floorplan.tcl $(SRAM_LEF) $(SEPARATOR_VIEWS),))
+$(eval $(call separator_stage,power,flow/separator/power.tcl,\
+  $(SEPARATOR_BUILD)/floorplan.odb flow/separator/power.tcl,$(SEPARATOR_BUILD)/floorplan.odb))
+$(eval $(call separator_stage,global_place,flow/separator/global_place.tcl,\
+  $(SEPARATOR_BUILD)/power.odb flow/separator/global_place.tcl flow/separator/regions.tcl $(SEPARATOR_VIEWS),$(SEPARATOR_BUILD)/power.odb))
+$(eval $(call separator_stage,placed,flow/separator/detail_place.tcl,\
+  $(SEPARATOR_BUILD)/global_place.odb flow/separator/detail_place.tcl flow/separator/regions.tcl $(SEPARATOR_VIEWS),$(SEPARATOR_BUILD)/global_place.odb))
+
+# Reports and picture
+$(SEPARATOR_BUILD)/reports.hash: $(SEPARATOR_BUILD)/placed.odb flow/separator/report.tcl flow/separator/picture.py $(SEPARATOR_VIEWS) FORCE
+	$(call separator_hash,$(filter-out FORCE,$^) $(ENGINE_LIB))
+
+$(SEPARATOR_BUILD)/reports/timing.txt: $(SEPARATOR_BUILD)/reports.hash
+	@mkdir -p $(@D)
+	set -o pipefail; $(SEPARATOR_ENV) IN=$(SEPARATOR_BUILD)/placed.odb \
+	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/separator/report.tcl 2>&1 | tee $(SEPARATOR_BUILD)/logs/report.log
+	$(PYTHON) scripts/utilization.py --liberty $(TYPICAL_LIB) --separator-netlist $(SEPARATOR_NETLIST) \
+	  --engine-netlist $(ENGINE_NETLIST) --floorplan $(SEPARATOR_BUILD)/floorplan.json | tee $(@D)/utilization.txt
+	openroad -python -no_init -exit flow/separator/picture.py --db $(SEPARATOR_BUILD)/placed.odb --out $(SEPARATOR_BUILD)/placed
+
+place-separator: $(SEPARATOR_BUILD)/placed.odb $(SEPARATOR_BUILD)/reports/timing.txt
+
+utilization-separator: $(SEPARATOR_BUILD)/floorplan.odb
+	$(PYTHON) scripts/utilization.py --liberty $(TYPICAL_LIB) --separator-netlist $(SEPARATOR_NETLIST) \
+	  --engine-netlist $(ENGINE_NETLIST) --floorplan $(SEPARATOR_BUILD)/floorplan.json
+
+# Macro release list
+# The list holds every macro that the installed kit ships, so that a netlist
+# can be held to it.
+$(SEPARATOR_BUILD)/release_macros.txt: scripts/check_macros.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/check_macros.py release $(SRAM_KIT) $@
+
+check-macros: $(SEPARATOR_BUILD)/release_macros.txt $(SEPARATOR_NETLIST) $(ENGINE_NETLIST)
+	$(PYTHON) scripts/check_macros.py check $(SEPARATOR_BUILD)/release_macros.txt $(SEPARATOR_NETLIST) $(ENGINE_NETLIST)
+
+# Floorplan check
+check-floorplan: $(SEPARATOR_BUILD)/placed.odb $(SEPARATOR_BUILD)/outline.tcl
+	openroad -python -no_init -exit scripts/check_floorplan.py --db $(SEPARATOR_BUILD)/placed.odb \
+	  --outline $(SEPARATOR_BUILD)/outline.tcl --limits signoff/separator.limits.toml \
+	  --flow flow/separator/global_place.tcl flow/separator/report.tcl
+
+FORCE:

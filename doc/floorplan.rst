@@ -1,0 +1,169 @@
+Separator floorplan
+===================
+
+The separator is a 3:2 block whose area is mostly SRAM. Its eight macros stand in two rows of four, one column for each buffer slot, with every read edge facing a central band about 1 mm high. The band holds both engines, the crossbar between them and the top's own logic. The write edges face channels along the north and south edges of the core, which carry capture's write bus. The figure shows the placed block, with the SRAMs in blue, the engines in purple, the soft blockages in yellow, the register regions in green and the standard cells in red.
+
+.. figure:: ../runs/separator_placement.png
+   :width: 100%
+
+   The separator after detailed placement.
+
+The flow runs ORFS through synthesis and then four stages of the project's own Tcl in OpenROAD. Each stage writes a database under ``build/separator/`` and runs again only when the content of one of its inputs changes.
+
+========================  =======================================================================
+Target                    What it does
+========================  =======================================================================
+``make place-separator``  floorplan, power grid, global and detailed placement, then the reports
+``make check-floorplan``  holds the placed design and the flow settings to the floorplan targets
+``make check-macros``     holds both synthesized netlists to the kit's macro release list
+========================  =======================================================================
+
+The reports are written to ``build/separator/reports/``, and the pictures to ``build/separator/placed.png`` and ``placed_small.png``.
+
+Outline
+-------
+
+Starting utilization is taken over the whole design: the standard cells of both levels at synthesis and the eight SRAMs, over the top's core. ``scripts/utilization.py`` measures the cell areas from the synthesized netlists, derives the core at 45% and 3:2, and writes it to ``build/separator/outline.tcl``. The floorplan reads the core size from there.
+
+The four macros of a row, with channels of 60, 100 and 60 um and a tap row of 14 um at each end, need a core at least 2,980.4 um wide. When 45% gives a narrower core, the script widens it to that width and keeps the aspect, so the utilization falls below the target. The current netlists are in that case.
+
+======================================  ==========================
+Quantity                                Value
+======================================  ==========================
+separator cells at synthesis            7,065 cells, 0.0700 mm2
+engine cells at synthesis (each)        15,354 cells, 0.1114 mm2
+SRAMs                                   8 x 683.1 x 416.54 um, 2.2763 mm2
+whole design                            2.5692 mm2
+core at 45% and 3:2                     2,926.4 x 1,951.0 um
+core as built                           2,980.80 x 1,988.32 um
+die                                     3,001.04 x 2,010.08 um
+whole-design utilization                43.3%
+flow's own figure at the floorplan      48.4%
+======================================  ==========================
+
+The flow's own figure counts the top's cells and taps, each engine at its full outline and the SRAMs, so it reads higher than the whole-design figure. The die leaves 10.12 um on the sides and 10.88 um at the top and bottom for the pins, so that the core starts on the site and row grid.
+
+Macro rows
+----------
+
+Slot s is column s counted from the west. Bank 0 of a slot is the north macro and bank 1 the south one. The north row is flipped (MX) and the south row is not, so every read edge (``dout1``) faces the band and every write edge (``din0``) faces a write channel. Each macro also has address and control pins on both sides, so it needs a channel on all four sides.
+
+==========================  =========================================================
+Channel                     Width
+==========================  =========================================================
+between columns 0 and 1     60 um
+between columns 1 and 2     100 um, where the AHB, clock and reset pins come in
+between columns 2 and 3     60 um
+west and east margins       14.2 um each, the rest of the core width
+south write channel         83.98 um
+north write channel         86.16 um
+central band                985.10 um
+==========================  =========================================================
+
+Each SRAM's own top edge, where its read pins are, sits 0.8 um inside a boundary of the 6.9 um global routing grid. In the south row this puts the top edge 0.8 um above a multiple of 6.9 um. In the flipped north row the read edge faces down, so its lower edge sits 0.8 um below a multiple of 6.9 um. Aligning the upper edge of the north row instead left the write pins straddling a grid boundary, and global routing then reported 281 overflows along that edge. With the read edges aligned as above it reports none.
+
+Rows run right up to the macros, because the SRAM's wells stay more than 8 um inside its edges. Every channel is at least 14 um wide, so every row segment can hold taps.
+
+Central band
+------------
+
+The engines stand side by side at the centre of the band, with u_engine1 mirrored about the y axis. The engine floorplan puts the replay pins (``rep_*``) on its east edge, the record pins (``out_*``) on its north edge and the rest on its south edge, so both replay edges face the crossbar and the north and south pins keep their sides in the mirrored copy. The gap between the engines is 200 um and is centred on the 100 um channel of the south row, so the register file and the AHB slave sit below the crossbar at the south centre.
+
+Capture and the slot manager gather at the west end, next to the sample pins, and the formatter at the east end, next to the result pins. No region places them. Their pins and the macros pull them there.
+
+Pins
+----
+
+==============================================  ==============  =================================================
+Ports                                           Edge            Span
+==============================================  ==============  =================================================
+``smp_*``                                       west            120 um centred on the band
+``scan_in[12:0]``, ``scan_en``, ``test_mode``   west            80 um, 120 um above the band's middle
+``res_*``                                       east            120 um centred on the band
+``scan_out[12:0]``                              east            80 um, 120 um above the band's middle
+``ahb_*``, ``core_clk``, ``core_rst_n``         south           the 100 um channel, at least two met2 tracks apart
+``vccd1``, ``vssd1``                            west and east   the ends of the met5 straps
+==============================================  ==============  =================================================
+
+Signal pins are on met3 on the west and east edges and on met2 on the south edge.
+
+Keep-outs and register regions
+------------------------------
+
+Soft blockages cover the channels between macros, the side margins and the write channels, so that their routing stays free. A soft blockage admits buffers, inverters and tie cells only. The legalizer ignores soft blockages, so ``detail_place.tcl`` legalizes the logic first against hard copies of them and then places the buffers, inverters and ties with the logic held.
+
+The read and write registers are placed in regions at the macro edges. The floorplan finds them by following each ``dout1`` net forward, and each net into ``din0``, ``addr0``, ``wmask0``, ``csb0`` and ``web0`` backward, through at most one buffer or inverter to a flip-flop.
+
+============  ================================  ===================================================  ============================
+Region        Members at each macro             Box                                                  Rule
+============  ================================  ===================================================  ============================
+read          32 read registers                 10 rows beside the read edge, 20 um beyond the        each within 100 um of its
+                                                ``dout1`` pins at both ends                          macro's ``dout1`` pins
+write         42 write registers                10 rows beside the write edge, the macro's width     inside the region
+============  ================================  ===================================================  ============================
+
+Each region starts on the first whole row clear of its macro, because the global placer counts a macro that only touches a region as lying inside it. The global placer also diverges on these narrow regions (GPL-0304), so each register starts at the x of its macro pin and is held there through global placement. Detailed placement then legalizes it inside its region.
+
+Power grid
+----------
+
+The block has one supply, ``vccd1`` and ``vssd1``. Signals use met1 to met4 and the supply uses met4 and met5.
+
+=====  ========================  ======  ========  ===============================================
+Layer  Shape                     Width   Pitch     Connection
+=====  ========================  ======  ========  ===============================================
+met1   rails along every row     0.48    2.72      to met4 at each crossing
+met4   straps, north to south    1.6     27.14     to met1 and met5
+met5   straps, east to west      1.6     27.2      to met4, to each SRAM's met4 ring and to each
+                                                   engine's met4 straps
+=====  ========================  ======  ========  ===============================================
+
+The met5 straps run to the west and east die edges, where the chip's rings feed them, and each ends in a pin there. There are 73 straps for each net. A strap carries its share of the current from both ends, so for a load spread evenly along it the worst drop, at the middle, is I x R / 8. With 53 ohm for a strap across the die, the straps of one net drop 0.091 ohm times the block's current. The top's 2% of 1.8 V (36 mV) is reached on met5 alone at about 390 mA, several times the block's expected current with every SRAM at 6 mW. The drop on met4, met1 and the vias comes on top, and the sign-off run measures the whole.
+
+``pdngen`` reports about 50 places where a met5 strap overlaps the end of an SRAM ring or a met1 rail meets a strap cut at a macro too narrowly for a via (PDN-0110). Each of those rails and rings is joined at other crossings, and ``check_power_grid`` finds both nets connected.
+
+Clocks and constraints
+----------------------
+
+``core_clk`` and ``ahb_hclk`` both enter at the south centre, in the 100 um channel. ``core_clk`` feeds the two engine gates, the gate of each macro port, the formatter and capture gates and the top's own registers. ``ahb_hclk`` clocks only the AHB slave and its half of the handshake, which sit beside the pins. The clock tree is built in a later stage, so the placement figures below use ideal clocks.
+
+The constraints are in ``flow/separator/separator.sdc``, one file for both modes. Set ``SIGNOFF_MODE`` to ``func`` (the default) or ``shift``.
+
+========  ========  ========  ================  ==============  ===================
+Mode      core_clk  ahb_hclk  Setup uncertainty  Hold            scan_en, test_mode
+========  ========  ========  ================  ==============  ===================
+func      12.5 ns   25 ns     0.4 and 0.8 ns     0.05 ns         0
+shift     50 ns     50 ns     0.4 and 0.8 ns     0.05 ns         1
+========  ========  ========  ================  ==============  ===================
+
+Port budgets are those of the specification's limits and count from the mean clock arrival at the registers. Cells and nets are derated by 5% early and late, and the SRAM by 10%, because its only view is the typical one. Every pin is held to a transition of 0.75 ns, since the SRAM view's own limit of 0.04 ns on its address and mask pins is met by no driver.
+
+The SRAM's typical setup and hold are 0.103 and -0.056 ns, a window 0.047 ns wide. Over twelve common cells the kit's delays at ss_100C_1v60 are 1.9 to 2.0 times those at tt_025C_1v80 at light loads and sharp slews, so a ratio of 1.95 is taken and the window can be 1.95 x 0.047 = 0.092 ns wide at the slow corner. The SDC adds that width to the hold uncertainty of every SRAM clock pin, which gives 0.142 ns there. OpenSTA applies a pin's uncertainty to the checks at that pin, and a hold check at ``din0`` shows 0.142 ns of clock uncertainty against 0.05 ns elsewhere. A pin's uncertainty replaces its clock's for setup too, so the SRAM clock pins get 0.8 ns of setup uncertainty.
+
+The paths between the two clocks are the register handshake's synchronizers and held registers and the core reset flag. Each is bounded by ``set_max_delay -ignore_clock_latency 12.5`` with ``set_false_path -hold``. ``core_rst_n`` has no input delay and is bounded the same way. ``ahb_hresetn`` has the AHB input delay, so recovery and removal are timed at the slave.
+
+Engine views
+------------
+
+Until the engine flow writes its placed abstract (``build/engine/engine.lef``) and slow timing view (``build/engine/engine_slow.lib``), ``flow/separator/engine_standin.py`` writes a stand-in for both under ``build/separator/``. It sizes the outline with the engine floorplan's rules (50% of the synthesized cell area, square, margins of 5.52 and 5.44 um), places the pins as that floorplan does, and gives the met4 straps of the engine's grid. Its Liberty gives every registered port the engine's 5 ns budget, as setup at the inputs and as clock-to-output at the outputs. The current stand-in is 483.92 x 484.16 um. Timing through the engines therefore rests on the budgets, not on the engine's own paths.
+
+Results at placement
+--------------------
+
+These figures come from ``make place-separator`` with the stand-in engine views. Timing is at ss_100C_1v60 in func mode, with ideal clocks, 5% OCV and the typical-only SRAM view derated by 10%, so it is an estimate.
+
+===========================================  ==================
+Figure                                        Value
+===========================================  ==================
+worst setup slack, placement parasitics       0.541 ns
+worst setup slack, global route parasitics    0.425 ns
+total negative slack                          0
+worst hold slack                              0.433 ns
+half-cycle read stage, worst setup slack      5.15 ns
+global route overflow                         0
+``make check-floorplan``                      every check passes
+===========================================  ==================
+
+The worst setup paths are the engine scan ports. ``scan_in[3:0]`` crosses the die from the west edge to u_engine1, and ``scan_out[3:0]`` from u_engine0 to the east edge, each with 5 ns of port budget at both ends. The half-cycle stage from ``dout1`` to the read registers keeps more than the 2 ns of margin that the specification asks for. Shift mode has at least 7 ns of setup slack.
+
+The top's own scan chains (8 to 12) are not stitched yet, so ``check-floorplan`` counts the eight engine chains only. Clock tree, routing and parasitic extraction have not been run at this level.
