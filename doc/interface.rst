@@ -184,14 +184,19 @@ Resets
 
 Both resets are active low.
 
-========== ========== ==================================================================
-Reset      Minimum    Effect alone
-========== ========== ==================================================================
-core_rst_n 200 ns     clears capture, the slot table, the engines, the formatter, the
-                      registers and the counters; queued segments are lost
-ahb_hresetn 8 cycles  clears the AHB slave's control state only
-            of ahb_hclk
-========== ========== ==================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Reset
+     - Minimum
+     - Effect alone
+   * - core_rst_n
+     - 200 ns
+     - clears capture, the slot table, the engines, the formatter, the registers and the counters; queued segments are lost
+   * - ahb_hresetn
+     - 8 cycles of ahb_hclk
+     - clears the AHB slave's control state only
 
 While the core is in reset, ``smp_ready`` and ``res_valid`` are low, and the AHB slave answers every access with ERROR. The core is seen to be in reset by the AHB slave until at most 6 ``ahb_hclk`` cycles after ``core_rst_n`` rises, and ``smp_ready`` rises at most 12 core cycles after ``core_rst_n`` rises.
 

@@ -15,24 +15,55 @@ In biphase-L a one is sent as +1.1 rad for the first half of the bit and -1.1 ra
 Units
 -----
 
-========== ============== ===========================================================================
-Level      Unit           Job
-========== ============== ===========================================================================
-separator  capture        header parse, length check, slot write port
-separator  slot_manager   slot states and header words, queue in arrival order, engine assignment
-separator  slot_bank      two ``sram_512x32`` wrappers for one slot, their read and write registers
-separator  replay_crossbar per slot the read address from its owning engine, per engine a data mux
-separator  formatter      BCH syndromes, record assembly, round robin between engines
-separator  ahb_slave      AHB-Lite slave in the ``ahb_hclk`` domain
-separator  handshake      four-phase crossing of register accesses
-separator  register_file  CONFIG, STATUS and the counters, in the core domain
-separator  reset_sync, sync_2ff, clock_gate  wrappers around the reset synchronizer, the two-stage synchronizer and the ``sky130_fd_sc_hd__sdlclkp`` cell
-engine     replay_reader  sample address, unpacking
-engine     regenerator    rebuilds the other burst and subtracts it
-engine     tracker        derotation, carrier loop, bit-timing loop, decisions, frame sync
-engine     estimator      amplitude, phase, frequency and timing of the tracked burst, refined each pass
-engine     pass_sequencer pass order, stop rule, job start and end, record to the formatter
-========== ============== ===========================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - Level
+     - Unit
+     - Job
+   * - separator
+     - capture
+     - header parse, length check, slot write port
+   * - separator
+     - slot_manager
+     - slot states and header words, queue in arrival order, engine assignment
+   * - separator
+     - slot_bank
+     - two ``sram_512x32`` wrappers for one slot, their read and write registers
+   * - separator
+     - replay_crossbar
+     - per slot the read address from its owning engine, per engine a data mux
+   * - separator
+     - formatter
+     - BCH syndromes, record assembly, round robin between engines
+   * - separator
+     - ahb_slave
+     - AHB-Lite slave in the ``ahb_hclk`` domain
+   * - separator
+     - handshake_ahb, handshake_core
+     - four-phase crossing of register accesses
+   * - separator
+     - register_file
+     - CONFIG, STATUS and the counters, in the core domain
+   * - separator
+     - reset_sync, sync_2ff, clock_gate
+     - wrappers around the reset synchronizer, the two-stage synchronizer and the ``sky130_fd_sc_hd__sdlclkp`` cell
+   * - engine
+     - replay_reader
+     - sample address, unpacking
+   * - engine
+     - regenerator
+     - rebuilds the other burst and subtracts it
+   * - engine
+     - tracker, symbol_sync
+     - derotation, carrier loop, frame sync, bit-timing loop, decisions
+   * - engine
+     - estimator
+     - amplitude, phase, frequency and timing of the tracked burst, refined each pass
+   * - engine
+     - pass_sequencer
+     - pass order, stop rule, job start and end, record to the formatter
 
 Engine algorithm
 ----------------
@@ -104,7 +135,7 @@ H[n] = z_Q[n] + z_Q[n-1] + z_Q[n-2] + z_Q[n-3] and D[n] = H[n-4] - H[n], with z_
 The bit phase is unknown at the start of a pass, so the tracker searches the frame synchronization on all eight phases at once. For each phase k (0 to 7) it keeps a 24-bit register R_k of decisions and a level E_k, all zero at the start of the pass. At every sample n before the sync is found, with k = n mod 8:
 
 1. R_k = (2 R_k + b) mod 2^24, where b is 1 if D[n] > 0, else 0.
-2. E_k = E_k - (E_k >> 2) + |D[n]|, 17 bits.
+2. ``E_k = E_k - (E_k >> 2) + |D[n]|``, 17 bits.
 3. n is a hit if R_k differs from 0xFFFE2F (bits 1 to 24 of a frame) in at most 2 bits.
 
 The first hit n1 with 703 <= n1 <= 1528 starts a run, which goes on while the following samples are hits, up to 7 samples. n_s is the sample of the run with the largest E_k, the earliest one on a tie. The sync is then found, and its bit ends at n_s. The run ends at the first sample that is not a hit, or at the sample after its seventh, and that sample, n_e, takes no further part in the search. The limit of 7 keeps the first symbol end after the sync, n_s + 8, later than n_e.
@@ -117,14 +148,14 @@ Bit timing and decisions
 After the sync, a down-counter s makes the symbol ends, starting as if n_s had been one: s[n_s + 1] = 7. The timing accumulator A_t (18 bits signed) and the pending adjustment adj start at zero. At each sample n after the run has ended:
 
 1. If s[n] is 0, n ends a symbol. The decision is 1 if D[n] > 0, else 0. Then s[n+1] = 7 + adj and adj = 0. Otherwise s[n+1] = s[n] - 1.
-2. If n >= n_s + 9 and s[n-1] is 0, the timing error is e_t = |D[n]| - |D[n-2]| and A_t = A_t + e_t. If A_t >= T, adj = +1 and A_t = 0. If A_t <= -T, adj = -1 and A_t = 0.
+2. If n >= n_s + 9 and s[n-1] is 0, the timing error is ``e_t = |D[n]| - |D[n-2]|`` and A_t = A_t + e_t. If A_t >= T, adj = +1 and A_t = 0. If A_t <= -T, adj = -1 and A_t = 0.
 
 T is CONFIG's timing_threshold. A positive error means that the late window gives the larger metric, so the next symbol is lengthened by one sample. The first 120 decisions after n_s become d_new[25] to d_new[144] in order. Decisions not reached by the end of the pass are zero.
 
 Estimates
 ~~~~~~~~~
 
-Over the window n = n_e + 1 to n_s + 512, the estimator sums SC of cacc[n] and SI of I[n], each as signed 24-bit numbers into 33-bit sums, and SA of |D[n]| at the symbol ends inside the window. cacc[n] and I[n] are the values used for sample n, before its own update. The window starts after the run has ended, so it holds 505 to 511 samples, and the sums are still scaled as 512.
+Over the window n = n_e + 1 to n_s + 512, the estimator sums SC of cacc[n] and SI of I[n], each as signed 24-bit numbers into 33-bit sums, and SA of ``|D[n]|`` at the symbol ends inside the window. cacc[n] and I[n] are the values used for sample n, before its own update. The window starts after the run has ended, so it holds 505 to 511 samples, and the sums are still scaled as 512.
 
 At the end of a pass in which the sync was found, with Cm = SC >> 9, Im = SI >> 9 and nc = n_s + 256:
 
