@@ -80,7 +80,8 @@
   "spec": "doc/specification.rst",
   "model": "model/separator_model.py",
   "macros": [
-    "sky130_sram_2kbyte_1rw1r_32x512_8"
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "engine"
   ],
   "platform": "sky130hd",
   "flow": {

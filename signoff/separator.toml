@@ -20,3 +20,7 @@ vars = { SIGNOFF_MODE = "shift" }
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+
+# hardened engine, placed twice
+[[macro]]
+name = "engine"
