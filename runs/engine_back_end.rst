@@ -25,4 +25,23 @@ Four checks failed, none of them in the layout:
    rtl        30 of 2352 registers' next states differ from the RTL: u_tracker.u_symbol_sync.phase_levels[1][0] ...
    record     runs/signoff.csv has no row for engine
 
-The configuration now lists the scan insertion under ``[[inserted]]`` and the engine's unread ``test_mode`` under ``[[allow]]``. For rtl, synthesis had split the unpacked array ``phase_levels`` into two 60-bit memories whose bit names no longer map to the array's entries. The array and its neighbour ``phase_decisions`` are now packed vectors, which keeps one name for each bit. The back end and the sign-off run were started again on that RTL.
+The configuration now lists the scan insertion under ``[[inserted]]`` and the engine's unread ``test_mode`` under ``[[allow]]``. For rtl, synthesis had split the unpacked array ``phase_levels`` into two 60-bit memories whose bit names no longer map to the array's entries. The array and its neighbour ``phase_decisions`` are now packed vectors, which keeps one name for each bit. The back end and the sign-off run were started again on that RTL (``signoff run signoff/engine.toml -j 8 --record``), and the engine signed off.
+
+.. code-block:: text
+
+   PASS  rtl          6 of 6 items passed, 670 s
+           note: not a full proof: 12 of 7098 compare points rest on 20000 random cycles (u_tracker.metric[10], ...)
+   PASS  drc          3 of 3 items passed, 788 s
+   SIGNOFF PASS engine: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+
+==========================  ==============  ==============
+Figure                      Second run      Third run
+==========================  ==============  ==============
+setup slack (worst)         +1.291 ns       +1.437 ns
+hold slack (worst)          +0.108 ns       +0.098 ns
+cell area                   139,996 um2     140,169 um2
+power on the workload       16.6 mW         16.57 mW
+verdict                     FAIL            PASS
+==========================  ==============  ==============
+
+The figures of the third run are in ``runs/signoff.csv``. The rtl check rests on random cycles for 12 of its 7,098 compare points, the bits of the derotation sums, which the proof did not decide.

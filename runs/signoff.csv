@@ -1,0 +1,19 @@
+name,figure,value
+engine,bench_idle_end_ns,444431
+engine,bench_idle_start_ns,419431
+engine,bench_load_end_ns,39356
+engine,bench_load_start_ns,26769
+engine,bench_pass_cycles,2081
+engine,bench_separation_cycles,12476
+engine,cell_area_um2,140169
+engine,core_area_um2,223805
+engine,die_area_um2,234295
+engine,excepted_endpoints,0
+engine,exceptions,4
+engine,hold_slack_ns,0.098078
+engine,period_ns,12.5
+engine,power_mw,16.5664
+engine,setup_slack_ns,1.43744
+engine,synth_cells,15392
+engine,timed_endpoints,9868
+engine,wire_length_um,421667

@@ -4,7 +4,7 @@ The burst separator is a block of the receiver of a small-satellite 406 MHz sear
 
 ![Separator after detailed placement](runs/separator_placement.png)
 
-The block is not signed off. The engine has been taken to GDS and through a whole sign-off run; the top is placed on a stand-in abstract of the engine and has not been routed. Open items are listed in `signoff/pending`.
+The block is not signed off. The engine is signed off at its own level (SIGNOFF PASS, `runs/engine_back_end.rst`). The top is placed on a stand-in abstract of the engine and has not been routed. Open items are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -16,9 +16,10 @@ Each figure names the run that made it. Figures at the top rest on a stand-in en
 | Full separation | 13,200 cycles | 12,476 cycles | testbench, `+test=workload` |
 | Replay latency, read address to sample | 4 cycles | 4 cycles | `make test`, replay unit bench |
 | Carrier loop delay | 10 cycles at most | 9 cycles | `make test`, loop unit bench |
-| Engine setup, ss_100C_1v60, 5% OCV | 0 ns | +1.881 ns (routed, extracted) | `signoff run signoff/engine.toml`, see `runs/engine_back_end.rst` |
-| Engine hold, ff_n40C_1v95 | 0 ns | +0.108 ns | same run |
-| Engine static drop | 1% | 0.012% | same run |
+| Engine setup, every mode at ss_100C_1v60, 5% OCV | 0 ns | +1.437 ns (routed, extracted) | `signoff run signoff/engine.toml`, third run of `runs/engine_back_end.rst` |
+| Engine hold, every mode and corner | 0 ns | +0.098 ns | same run |
+| Engine static drop | 1% | 0.012% | second run of `runs/engine_back_end.rst` |
+| Engine power on the workload | | 16.57 mW | same run as setup |
 | Separator setup, ss_100C_1v60, 5% OCV | 0 ns | estimate after placement, see `runs/separator_place.rst` | `make place-separator` |
 | Core-domain skew | 0.7 ns | not measured yet (engine alone: 0.35 ns) | |
 | Idle power | 15% of full load | not measured yet | |
