@@ -31,13 +31,13 @@ The four macros of a row, with channels of 60, 100 and 60 um and a tap row of 14
 Quantity                                Value
 ======================================  ==========================
 separator cells at synthesis            7,065 cells, 0.0700 mm2
-engine cells at synthesis (each)        15,354 cells, 0.1114 mm2
+engine cells at synthesis (each)        15,392 cells, 0.1115 mm2
 SRAMs                                   8 x 683.1 x 416.54 um, 2.2763 mm2
-whole design                            2.5692 mm2
-core at 45% and 3:2                     2,926.4 x 1,951.0 um
+whole design                            2.5694 mm2
+core at 45% and 3:2                     2,926.5 x 1,951.0 um
 core as built                           2,980.80 x 1,988.32 um
 die                                     3,001.04 x 2,010.08 um
-whole-design utilization                43.3%
+whole-design utilization                43.4%
 flow's own figure at the floorplan      48.4%
 ======================================  ==========================
 
@@ -60,7 +60,7 @@ north write channel         86.16 um
 central band                985.10 um
 ==========================  =========================================================
 
-Each SRAM's own top edge, where its read pins are, sits 0.8 um inside a boundary of the 6.9 um global routing grid. In the south row this puts the top edge 0.8 um above a multiple of 6.9 um. In the flipped north row the read edge faces down, so its lower edge sits 0.8 um below a multiple of 6.9 um. Aligning the upper edge of the north row instead left the write pins straddling a grid boundary, and global routing then reported 281 overflows along that edge. With the read edges aligned as above it reports none.
+Each SRAM's own top edge, where its read pins are, sits 0.8 um inside a boundary of the 6.9 um global routing grid. In the south row this puts the top edge 0.8 um above a multiple of 6.9 um. In the flipped north row the read edge faces down, so its lower edge sits 0.8 um below a multiple of 6.9 um. Aligning the upper edge of the north row instead left its write pins straddling a grid boundary, and global routing reported 281 overflows, 224 of them along that edge. With the read edges aligned as above, a run that differed in nothing else reported none.
 
 Rows run right up to the macros, because the SRAM's wells stay more than 8 um inside its edges. Every channel is at least 14 um wide, so every row segment can hold taps.
 
@@ -69,7 +69,16 @@ Central band
 
 The engines stand side by side at the centre of the band, with u_engine1 mirrored about the y axis. The engine floorplan puts the replay pins (``rep_*``) on its east edge, the record pins (``out_*``) on its north edge and the rest on its south edge, so both replay edges face the crossbar and the north and south pins keep their sides in the mirrored copy. The gap between the engines is 200 um and is centred on the 100 um channel of the south row, so the register file and the AHB slave sit below the crossbar at the south centre.
 
-Capture and the slot manager gather at the west end, next to the sample pins, and the formatter at the east end, next to the result pins. No region places them. Their pins and the macros pull them there.
+Capture's registers gather at the west end of the band, next to the sample pins, and the formatter east of u_engine1, towards the result pins. The slot manager settles near the centre, because it hands jobs to both engines and slot tags to the formatter. Guiding it to the west end, and the formatter to the east end, with regions during global placement worsened both timing and routing, as the table shows, so no region places these units.
+
+=============================================  ====================  ==========================  ==================
+Global placement                               Worst setup slack     Worst setup slack           Global route
+                                               at placement          at global route             overflow
+=============================================  ====================  ==========================  ==================
+unguided                                       1.775 ns              1.274 ns                    6 and 7 in two runs
+slot manager guided west                       1.308 ns              0.719 ns                    51
+slot manager west and formatter east           0.764 ns              -11.236 ns                  3,082
+=============================================  ====================  ==========================  ==================
 
 Pins
 ----
@@ -94,13 +103,14 @@ Soft blockages cover the channels between macros, the side margins and the write
 
 The read and write registers are placed in regions at the macro edges. The floorplan finds them by following each ``dout1`` net forward, and each net into ``din0``, ``addr0``, ``wmask0``, ``csb0`` and ``web0`` backward, through at most one buffer or inverter to a flip-flop.
 
-============  ================================  ===================================================  ============================
-Region        Members at each macro             Box                                                  Rule
-============  ================================  ===================================================  ============================
-read          32 read registers                 10 rows beside the read edge, 20 um beyond the        each within 100 um of its
-                                                ``dout1`` pins at both ends                          macro's ``dout1`` pins
-write         42 write registers                10 rows beside the write edge, the macro's width     inside the region
-============  ================================  ===================================================  ============================
+=======  =========================  ==========================================  =========================================
+Region   Members at each macro      Box                                         Rule
+=======  =========================  ==========================================  =========================================
+read     32 read registers          10 rows along the read edge                 within 100 um of the macro's ``dout1`` pins
+write    42 write registers         10 rows along the write edge                inside the region
+=======  =========================  ==========================================  =========================================
+
+A read region reaches 20 um beyond the outermost ``dout1`` pins at each end, and a write region spans the whole macro.
 
 Each region starts on the first whole row clear of its macro, because the global placer counts a macro that only touches a region as lying inside it. The global placer also diverges on these narrow regions (GPL-0304), so each register starts at the x of its macro pin and is held there through global placement. Detailed placement then legalizes it inside its region.
 
@@ -112,29 +122,29 @@ The block has one supply, ``vccd1`` and ``vssd1``. Signals use met1 to met4 and 
 =====  ========================  ======  ========  ===============================================
 Layer  Shape                     Width   Pitch     Connection
 =====  ========================  ======  ========  ===============================================
-met1   rails along every row     0.48    2.72      to met4 at each crossing
+met1   rails along every row     0.48    5.44      to met4 at each crossing
 met4   straps, north to south    1.6     27.14     to met1 and met5
 met5   straps, east to west      1.6     27.2      to met4, to each SRAM's met4 ring and to each
                                                    engine's met4 straps
 =====  ========================  ======  ========  ===============================================
 
-The met5 straps run to the west and east die edges, where the chip's rings feed them, and each ends in a pin there. There are 73 straps for each net. A strap carries its share of the current from both ends, so for a load spread evenly along it the worst drop, at the middle, is I x R / 8. With 53 ohm for a strap across the die, the straps of one net drop 0.091 ohm times the block's current. The top's 2% of 1.8 V (36 mV) is reached on met5 alone at about 390 mA, several times the block's expected current with every SRAM at 6 mW. The drop on met4, met1 and the vias comes on top, and the sign-off run measures the whole.
+The met5 straps run to the west and east die edges, where the chip's rings feed them, and each ends in a pin there. There are 73 straps for each net. A strap carries its share of the current from both ends, so for a load spread evenly along it the worst drop, at the middle, is I x R / 8. With 53 ohm for a strap across the die, the straps of one net drop 0.091 ohm times the block's current. The top's 2% of 1.8 V (36 mV) is reached on met5 alone at about 390 mA, while the eight SRAMs at 6 mW each draw about 27 mA. The logic's current and the drop on met4, met1 and the vias come on top, and the sign-off run measures the whole.
 
-``pdngen`` reports about 50 places where a met5 strap overlaps the end of an SRAM ring or a met1 rail meets a strap cut at a macro too narrowly for a via (PDN-0110). Each of those rails and rings is joined at other crossings, and ``check_power_grid`` finds both nets connected.
+``pdngen`` reports about 100 places where a met5 strap overlaps the end of an SRAM ring or a met1 rail meets a strap cut at a macro too narrowly for a via (PDN-0110). Each of those rails and rings is joined at other crossings, and ``check_power_grid`` finds both nets connected.
 
 Clocks and constraints
 ----------------------
 
-``core_clk`` and ``ahb_hclk`` both enter at the south centre, in the 100 um channel. ``core_clk`` feeds the two engine gates, the gate of each macro port, the formatter and capture gates and the top's own registers. ``ahb_hclk`` clocks only the AHB slave and its half of the handshake, which sit beside the pins. The clock tree is built in a later stage, so the placement figures below use ideal clocks.
+``core_clk`` and ``ahb_hclk`` both enter at the south centre, in the 100 um channel. ``core_clk`` feeds the two engine gates, the gate of each macro port, the formatter and capture gates and the top's own registers. ``ahb_hclk`` clocks only the AHB slave and its half of the handshake, which sit at the south centre above the channel. The clock tree is built in a later stage, so the placement figures below use ideal clocks.
 
 The constraints are in ``flow/separator/separator.sdc``, one file for both modes. Set ``SIGNOFF_MODE`` to ``func`` (the default) or ``shift``.
 
-========  ========  ========  ================  ==============  ===================
-Mode      core_clk  ahb_hclk  Setup uncertainty  Hold            scan_en, test_mode
-========  ========  ========  ================  ==============  ===================
-func      12.5 ns   25 ns     0.4 and 0.8 ns     0.05 ns         0
-shift     50 ns     50 ns     0.4 and 0.8 ns     0.05 ns         1
-========  ========  ========  ================  ==============  ===================
+======  ==========  ==========  ==================  =========  ====================
+Mode    core_clk    ahb_hclk    Setup uncertainty   Hold       scan_en, test_mode
+======  ==========  ==========  ==================  =========  ====================
+func    12.5 ns     25 ns       0.4 and 0.8 ns      0.05 ns    0
+shift   50 ns       50 ns       0.4 and 0.8 ns      0.05 ns    1
+======  ==========  ==========  ==================  =========  ====================
 
 Port budgets are those of the specification's limits and count from the mean clock arrival at the registers. Cells and nets are derated by 5% early and late, and the SRAM by 10%, because its only view is the typical one. Every pin is held to a transition of 0.75 ns, since the SRAM view's own limit of 0.04 ns on its address and mask pins is met by no driver.
 
@@ -145,25 +155,25 @@ The paths between the two clocks are the register handshake's synchronizers and 
 Engine views
 ------------
 
-Until the engine flow writes its placed abstract (``build/engine/engine.lef``) and slow timing view (``build/engine/engine_slow.lib``), ``flow/separator/engine_standin.py`` writes a stand-in for both under ``build/separator/``. It sizes the outline with the engine floorplan's rules (50% of the synthesized cell area, square, margins of 5.52 and 5.44 um), places the pins as that floorplan does, and gives the met4 straps of the engine's grid. Its Liberty gives every registered port the engine's 5 ns budget, as setup at the inputs and as clock-to-output at the outputs. The current stand-in is 483.92 x 484.16 um. Timing through the engines therefore rests on the budgets, not on the engine's own paths.
+The top reads the engine's placed abstract (``build/engine/engine.lef``) and slow timing view (``build/engine/engine_ss.lib``) as the engine flow leaves them, and never starts that flow itself. Until they exist, ``flow/separator/engine_standin.py`` writes a stand-in for both under ``build/separator/``. It sizes the outline with the engine floorplan's rules (50% of the synthesized cell area, square, margins of 5.52 and 5.44 um), places the pins as that floorplan does, and gives the met4 straps of the engine's grid. Its Liberty gives every registered port the engine's 5 ns budget, as setup at the inputs and as clock-to-output at the outputs. The stand-in and the engine's own abstract are both 483.92 x 484.16 um with the same pins.
 
 Results at placement
 --------------------
 
-These figures come from ``make place-separator`` with the stand-in engine views. Timing is at ss_100C_1v60 in func mode, with ideal clocks, 5% OCV and the typical-only SRAM view derated by 10%, so it is an estimate.
+These figures come from ``make place-separator`` with the engine's own views. Timing is at ss_100C_1v60 in func mode, with ideal clocks, 5% OCV and the typical-only SRAM view derated by 10%, so it is an estimate.
 
 ===========================================  ==================
 Figure                                        Value
 ===========================================  ==================
-worst setup slack, placement parasitics       0.541 ns
-worst setup slack, global route parasitics    0.425 ns
+worst setup slack, placement parasitics       1.775 ns
+worst setup slack, global route parasitics    1.274 ns
 total negative slack                          0
-worst hold slack                              0.433 ns
+worst hold slack                              0.020 ns
 half-cycle read stage, worst setup slack      5.15 ns
-global route overflow                         0
+global route overflow                         6
 ``make check-floorplan``                      every check passes
 ===========================================  ==================
 
-The worst setup paths are the engine scan ports. ``scan_in[3:0]`` crosses the die from the west edge to u_engine1, and ``scan_out[3:0]`` from u_engine0 to the east edge, each with 5 ns of port budget at both ends. The half-cycle stage from ``dout1`` to the read registers keeps more than the 2 ns of margin that the specification asks for. Shift mode has at least 7 ns of setup slack.
+The six overflows lie in the gcell row along the read edge of the south macro of slot 2, under the register file and the handshake, which sit against that edge at the south centre. The worst setup paths end at the slot manager's state register (``u_slot_manager/state_q``) and the formatter's send register (``u_formatter/send_q``). The half-cycle stage from ``dout1`` to the read registers keeps more than the 2 ns of margin that the specification asks for. With the 5 ns engine budgets of the stand-in instead, the worst paths were the engine scan ports crossing the die, at 0.541 ns, and shift mode had at least 7 ns of setup slack.
 
 The top's own scan chains (8 to 12) are not stitched yet, so ``check-floorplan`` counts the eight engine chains only. Clock tree, routing and parasitic extraction have not been run at this level.

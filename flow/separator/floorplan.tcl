@@ -11,7 +11,6 @@ link_design separator
 read_sdc $::env(SDC)
 
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 proc um {value} { return [ord::dbu_to_microns $value] }
 proc dbu {value} { return [ord::microns_to_dbu $value] }
 proc snap {value step} { return [expr {round($value / $step) * $step}] }

@@ -17,7 +17,6 @@ buffer_ports -inputs -outputs
 # in place.
 source [file join [file dirname [info script]] regions.tcl]
 set regions [set_regions_aside]
-
 global_placement -timing_driven -routability_driven -density 0.60
 restore_regions $regions FIRM
 
