@@ -12,6 +12,7 @@ chosen mapping            engine     placement        +2.43      0       \-     
 back end, first           engine     clock tree       +1.060     0       +0.099    \-         \-     137,890     ``engine_back_end.rst``
 back end, second          engine     final            +1.292     0       +0.108    0          0      139,996     ``engine_back_end.rst``
 back end, third           engine     sign-off         +1.437     0       +0.098    0          0      140,169     ``engine_back_end.rst``
+placement                 separator  placement        +1.68      0       \-        10 (GR)    \-     \-          ``separator_place.rst``
 ========================  =========  ===============  =========  ======  ========  =========  =====  ==========  ===========================
 
 The model's own evaluation runs are in ``model_sync_search.rst``.

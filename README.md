@@ -4,11 +4,11 @@ The burst separator is a block of the receiver of a small-satellite 406 MHz sear
 
 ![Separator after detailed placement](runs/separator_placement.png)
 
-The block is not signed off. The engine is signed off at its own level (SIGNOFF PASS, `runs/engine_back_end.rst`). The top is placed on a stand-in abstract of the engine and has not been routed. Open items are listed in `signoff/pending`.
+The block is not signed off. The engine is signed off at its own level (SIGNOFF PASS, `runs/engine_back_end.rst`). The top is placed on the engine's routed abstract and has not been through its clock tree or routing. Open items are listed in `signoff/pending`.
 
 ## Targets and results
 
-Each figure names the run that made it. Figures at the top rest on a stand-in engine abstract and on the SRAM's typical-only timing model, so they are estimates.
+Each figure names the run that made it. Figures at the top rest on placement parasitics, ideal clocks and the SRAM's typical-only timing model, so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -20,7 +20,8 @@ Each figure names the run that made it. Figures at the top rest on a stand-in en
 | Engine hold, every mode and corner | 0 ns | +0.098 ns | same run |
 | Engine static drop | 1% | 0.012% | second run of `runs/engine_back_end.rst` |
 | Engine power on the workload | | 16.57 mW | same run as setup |
-| Separator setup, ss_100C_1v60, 5% OCV | 0 ns | estimate after placement, see `runs/separator_place.rst` | `make place-separator` |
+| Separator setup, ss_100C_1v60, 5% OCV | 0 ns | +1.68 ns after placement, ideal clocks (estimate); -2.41 ns at a trial global route | `make place-separator`, `runs/separator_place.rst` |
+| Half-cycle SRAM read stage | 2 ns of slack | +5.15 ns after placement (estimate) | same run |
 | Core-domain skew | 0.7 ns | not measured yet (engine alone: 0.35 ns) | |
 | Idle power | 15% of full load | not measured yet | |
 | Separator static drop | 2% | not measured yet | |
