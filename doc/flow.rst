@@ -191,11 +191,6 @@ The early sign-off run on the placed database is
 
 and it gave SIGNOFF PARTIAL with lock, placement (taps), exceptions, constrained and sdc passed in both modes.
 
-What is not done yet
---------------------
-
-The clock tree, timing and hold repair, routing and the engine's abstract and timing views are not part of this flow yet. No slack above has seen a clock tree or extracted parasitics, and the ``shift`` mode has been checked by check_setup and the early sign-off run only.
-
 Back end
 --------
 
@@ -362,3 +357,8 @@ record       ``run``                      ``runs/signoff.csv`` has no row for th
 ===========  ===========================  ==============================================================
 
 The back end needs no ECO stage at present, since nothing in the routed database fails.
+
+Timing views
+~~~~~~~~~~~~
+
+The engine's views are written at ss_100C_1v60 and ff_n40C_1v95 only. The top's sign-off also needs a typical view, because without one it takes the engine as a block with only a typical view and derates it by 10%. Writing ``engine_tt.lib`` in a session of its own is the next step of this stage.
