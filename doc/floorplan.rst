@@ -69,13 +69,13 @@ Central band
 
 The engines stand side by side at the centre of the band, with u_engine1 mirrored about the y axis. The engine floorplan puts the replay pins (``rep_*``) on its east edge, the record pins (``out_*``) on its north edge and the rest on its south edge, so both replay edges face the crossbar and the north and south pins keep their sides in the mirrored copy. The gap between the engines is 200 um and is centred on the 100 um channel of the south row, so the register file and the AHB slave sit below the crossbar at the south centre.
 
-Capture's registers gather at the west end of the band, next to the sample pins, and the formatter east of u_engine1, towards the result pins. The slot manager settles near the centre, because it hands jobs to both engines and slot tags to the formatter. Guiding it to the west end, and the formatter to the east end, with regions during global placement worsened both timing and routing, as the table shows, so no region places these units.
+Capture's registers gather at the west end of the band, next to the sample pins, and the formatter east of u_engine1, towards the result pins. The slot manager settles near the centre, because it hands jobs to both engines and slot tags to the formatter. Guiding it to the west end, and the formatter to the east end, with regions during global placement worsened both timing and routing, so no region places these units. The table compares three runs with the same netlists and engine views.
 
 =============================================  ====================  ==========================  ==================
 Global placement                               Worst setup slack     Worst setup slack           Global route
                                                at placement          at global route             overflow
 =============================================  ====================  ==========================  ==================
-unguided                                       1.775 ns              1.274 ns                    6 and 7 in two runs
+unguided                                       1.775 ns              1.274 ns                    7
 slot manager guided west                       1.308 ns              0.719 ns                    51
 slot manager west and formatter east           0.764 ns              -11.236 ns                  3,082
 =============================================  ====================  ==========================  ==================
@@ -165,15 +165,17 @@ These figures come from ``make place-separator`` with the engine's own views. Ti
 ===========================================  ==================
 Figure                                        Value
 ===========================================  ==================
-worst setup slack, placement parasitics       1.775 ns
-worst setup slack, global route parasitics    1.274 ns
-total negative slack                          0
-worst hold slack                              0.020 ns
+worst setup slack, placement parasitics       1.678 ns
+worst setup slack, global route parasitics    -2.405 ns
+total negative slack, global route            -22.6 ns
+worst hold slack                              0.070 ns
 half-cycle read stage, worst setup slack      5.15 ns
-global route overflow                         6
+global route overflow                         10
 ``make check-floorplan``                      every check passes
 ===========================================  ==================
 
-The six overflows lie in the gcell row along the read edge of the south macro of slot 2, under the register file and the handshake, which sit against that edge at the south centre. The worst setup paths end at the slot manager's state register (``u_slot_manager/state_q``) and the formatter's send register (``u_formatter/send_q``). The half-cycle stage from ``dout1`` to the read registers keeps more than the 2 ns of margin that the specification asks for. With the 5 ns engine budgets of the stand-in instead, the worst paths were the engine scan ports crossing the die, at 0.541 ns, and shift mode had at least 7 ns of setup slack.
+With placement parasitics the worst setup paths end at the slot manager's state register (``u_slot_manager/state_q``), and every path meets its constraint. With global route parasitics the worst are the register reads of the handshake. Each runs from the AHB side's held address (``held_address``) through the register file's decode and read multiplexer to the core side's held read data (``held_read_data``), about 8.5 ns at placement against the crossing's bound of 12.5 ns, and it loses another 6 ns to longer wires around the crowded south centre. The AHB read data output (``ahb_hrdata[8]``) misses by 0.88 ns there too. The ten overflows lie in the gcell row along the read edge of the south macro of slot 2, under the register file and the handshake. No timing repair runs in these stages, so these paths are the first work for the repair after the clock tree.
+
+The half-cycle stage from ``dout1`` to the read registers keeps more than the 2 ns of margin that the specification asks for. With the 5 ns engine budgets of the stand-in instead, the worst paths were the engine scan ports crossing the die, at 0.541 ns, and shift mode had at least 7 ns of setup slack.
 
 The top's own scan chains (8 to 12) are not stitched yet, so ``check-floorplan`` counts the eight engine chains only. Clock tree, routing and parasitic extraction have not been run at this level.
