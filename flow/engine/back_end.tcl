@@ -1,4 +1,4 @@
-# Engine back-end helpers
+# Engine back-end procedures
 
 set calibre_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 set platform_rules $::platform/rcx_patterns.rules
