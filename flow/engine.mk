@@ -152,10 +152,22 @@ gds-engine: $(ENGINE_GDS)
 
 # Views for the top
 # Each Liberty view is written in a session with its own corner alone.
-ENGINE_VIEWS := $(ENGINE_BUILD)/engine.lef $(ENGINE_BUILD)/engine_ss.lib $(ENGINE_BUILD)/engine_ff.lib
+ENGINE_VIEWS := $(ENGINE_BUILD)/engine.lef $(ENGINE_BUILD)/engine_ss.lib $(ENGINE_BUILD)/engine_tt.lib $(ENGINE_BUILD)/engine_ff.lib
 
-$(ENGINE_BUILD)/views.hash: $(ENGINE_BUILD)/6_final.odb FORCE
+# Typical parasitics
+# The typical corner is extracted on its own, for the power figures and the
+# typical timing view, so the final stage and its slow and fast SPEF stay as
+# they are.
+$(ENGINE_BUILD)/typical.hash: $(ENGINE_BUILD)/6_final.odb FORCE
+	$(call content_hash,$(ENGINE_BUILD)/6_final.odb flow/engine/typical.tcl)
+
+$(ENGINE_BUILD)/6_final.typical.spef: $(ENGINE_BUILD)/typical.hash
+	set -o pipefail; ENGINE_BUILD=$(ENGINE_BUILD) openroad -exit -no_splash -threads $(BACK_END_THREADS) \
+	  flow/engine/typical.tcl 2>&1 | tee $(ENGINE_BUILD)/logs/typical.log
+
+$(ENGINE_BUILD)/views.hash: $(ENGINE_BUILD)/6_final.odb $(ENGINE_BUILD)/6_final.typical.spef FORCE
 	$(call content_hash,$(ENGINE_BUILD)/6_final.odb $(ENGINE_BUILD)/6_final.slow.spef $(ENGINE_BUILD)/6_final.fast.spef \
+	  $(ENGINE_BUILD)/6_final.typical.spef \
 	  flow/engine/engine.sdc flow/engine/views.tcl flow/engine/abstract.py)
 
 $(ENGINE_VIEWS) &: $(ENGINE_BUILD)/views.hash
@@ -163,7 +175,7 @@ $(ENGINE_VIEWS) &: $(ENGINE_BUILD)/views.hash
 	echo "# Written by flow/engine.mk from flow/engine/engine.sdc, without its driving cell" > $(ENGINE_BUILD)/views.sdc
 	grep -v '^set_driving_cell ' flow/engine/engine.sdc >> $(ENGINE_BUILD)/views.sdc
 	@if cmp -s <(tail -n +2 $(ENGINE_BUILD)/views.sdc) flow/engine/engine.sdc; then echo "No set_driving_cell in flow/engine/engine.sdc"; exit 1; fi
-	set -o pipefail; for corner in slow fast; do \
+	set -o pipefail; for corner in slow typical fast; do \
 	  ENGINE_BUILD=$(ENGINE_BUILD) VIEW_CORNER=$$corner openroad -exit -no_splash -threads $(BACK_END_THREADS) \
 	    flow/engine/views.tcl 2>&1 | tee $(ENGINE_BUILD)/logs/views_$$corner.log || exit 1; \
 	done

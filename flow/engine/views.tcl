@@ -6,8 +6,8 @@
 set build $::env(ENGINE_BUILD)
 set corner $::env(VIEW_CORNER)
 set kit_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-set corner_lib [dict get {slow ss_100C_1v60 fast ff_n40C_1v95} $corner]
-set view_name [dict get {slow ss fast ff} $corner]
+set corner_lib [dict get {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95} $corner]
+set view_name [dict get {slow ss typical tt fast ff} $corner]
 define_corners $corner
 read_liberty -corner $corner $kit_lib/sky130_fd_sc_hd__$corner_lib.lib
 read_db $build/6_final.odb
