@@ -7,12 +7,42 @@ PYTHON ?= python3
 
 .PHONY: all model cases test bench ci signoff clean
 
-all: place
+all: final-engine final-separator
 
 include model/model.mk
 include tests/unit.mk
 include flow/engine.mk
 include flow/separator.mk
+include tests/gate.mk
+-include flow/power.mk
+-include flow/flat.mk
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Sign-off
+# Rebuilds both levels to GDS, runs the sign-off command on the engine and then
+# on the top, and then the project's own scripts on the final netlists. It takes
+# hours, so it runs outside CI. Every step runs even after a failure, and the
+# target fails at the end if any did.
+SIGNOFF_CORES ?= 8
+SIGNOFF_STEPS := signoff-engine signoff-separator check-macros-final scan-shift four-state power-ratio flat-timing flat-skew
+
+.PHONY: $(SIGNOFF_STEPS)
+
+signoff:
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+signoff-engine: final-engine
+	signoff run signoff/engine.toml -j $(SIGNOFF_CORES)
+
+signoff-separator: final-separator
+	signoff run signoff/separator.toml -j $(SIGNOFF_CORES)
+
+check-macros-final: $(SEPARATOR_BUILD)/release_macros.txt $(ENGINE_BUILD)/6_final.v $(SEPARATOR_BUILD)/6_final.v
+	$(PYTHON) scripts/check_macros.py check $(SEPARATOR_BUILD)/release_macros.txt $(SEPARATOR_BUILD)/6_final.v $(ENGINE_BUILD)/6_final.v

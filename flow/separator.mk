@@ -44,7 +44,7 @@ endef
 SEPARATOR_ENV := PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd SDC=flow/separator/separator.sdc \
   NETLIST=$(SEPARATOR_NETLIST) OUTLINE=$(SEPARATOR_BUILD)/outline.tcl RECORD=$(SEPARATOR_BUILD)/floorplan.json \
   SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) ENGINE_LEF=$(ENGINE_LEF) ENGINE_LIB=$(ENGINE_LIB) \
-  REPORTS=$(SEPARATOR_BUILD)/reports
+  REPORTS=$(SEPARATOR_BUILD)/reports SCAN_LIST=$(SEPARATOR_BUILD)/scan_chains.txt
 SEPARATOR_VIEWS := flow/separator/separator.sdc flow/separator/libraries.tcl $(SRAM_LIB) $(ENGINE_MADE_HERE)
 
 define separator_stage
@@ -62,7 +62,7 @@ $(eval $(call separator_stage,floorplan,flow/separator/floorplan.tcl,\
 $(eval $(call separator_stage,power,flow/separator/power.tcl,\
   $(SEPARATOR_BUILD)/floorplan.odb flow/separator/power.tcl,$(SEPARATOR_BUILD)/floorplan.odb))
 $(eval $(call separator_stage,global_place,flow/separator/global_place.tcl,\
-  $(SEPARATOR_BUILD)/power.odb flow/separator/global_place.tcl flow/separator/regions.tcl $(SEPARATOR_VIEWS),$(SEPARATOR_BUILD)/power.odb))
+  $(SEPARATOR_BUILD)/power.odb flow/separator/global_place.tcl flow/separator/regions.tcl flow/common/scan.tcl $(SEPARATOR_VIEWS),$(SEPARATOR_BUILD)/power.odb))
 $(eval $(call separator_stage,placed,flow/separator/detail_place.tcl,\
   $(SEPARATOR_BUILD)/global_place.odb flow/separator/detail_place.tcl flow/separator/regions.tcl $(SEPARATOR_VIEWS),$(SEPARATOR_BUILD)/global_place.odb))
 
@@ -101,3 +101,63 @@ check-floorplan: $(SEPARATOR_BUILD)/placed.odb $(SEPARATOR_BUILD)/outline.tcl
 	  --flow flow/separator/global_place.tcl flow/separator/report.tcl
 
 FORCE:
+
+# Back end
+# Every back-end stage runs at a fixed thread count, because the router's and
+# the resizer's results depend on it.
+SEPARATOR_THREADS := 8
+ENGINE_FAST_VIEW ?= $(ENGINE_BUILD)/engine_ff.lib
+SEPARATOR_BACK_END := flow/separator/load.tcl flow/separator/regions.tcl flow/engine/back_end.tcl \
+  flow/separator/separator.sdc $(SRAM_LIB) $(ENGINE_FAST_VIEW)
+
+.PHONY: cts-separator route-separator gds-separator final-separator picture-separator
+
+define separator_back_end_stage
+$(SEPARATOR_BUILD)/$(1).hash: $(3) FORCE
+	$$(call separator_hash,$(3) $(ENGINE_LEF) $(ENGINE_LIB))
+
+$(SEPARATOR_BUILD)/$(1).odb: $(SEPARATOR_BUILD)/$(1).hash
+	@mkdir -p $(SEPARATOR_BUILD)/logs
+	@start=$$$$(date +%s); set -o pipefail; $(SEPARATOR_ENV) SEPARATOR_BUILD=$(SEPARATOR_BUILD) ENGINE_FAST_LIB=$(ENGINE_FAST_VIEW) \
+	  openroad -exit -no_splash -threads $(SEPARATOR_THREADS) $(2) 2>&1 | tee $(SEPARATOR_BUILD)/logs/$(1).log; \
+	  status=$$$$?; echo "Stage $(1) took $$$$(( $$$$(date +%s) - start )) s" | tee -a $(SEPARATOR_BUILD)/logs/$(1).log; \
+	  exit $$$$status
+endef
+
+$(eval $(call separator_back_end_stage,cts,flow/separator/cts.tcl,\
+  $(SEPARATOR_BUILD)/placed.odb flow/separator/cts.tcl $(SEPARATOR_BACK_END)))
+$(eval $(call separator_back_end_stage,global_route,flow/separator/global_route.tcl,\
+  $(SEPARATOR_BUILD)/cts.odb flow/separator/global_route.tcl $(SEPARATOR_BACK_END)))
+$(eval $(call separator_back_end_stage,routed,flow/separator/detail_route.tcl,\
+  $(SEPARATOR_BUILD)/global_route.odb flow/separator/detail_route.tcl $(SEPARATOR_BACK_END)))
+$(eval $(call separator_back_end_stage,6_final,flow/separator/finish.tcl,\
+  $(SEPARATOR_BUILD)/routed.odb flow/separator/finish.tcl $(SEPARATOR_BACK_END)))
+
+cts-separator: $(SEPARATOR_BUILD)/cts.odb
+route-separator: $(SEPARATOR_BUILD)/6_final.odb
+
+# GDS
+# The engine's and the SRAM's layouts replace their abstracts.
+SEPARATOR_GDS := $(SEPARATOR_BUILD)/6_final.gds
+SRAM_GDS := $(SRAM_KIT)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+
+$(SEPARATOR_BUILD)/gds.hash: $(SEPARATOR_BUILD)/6_final.odb $(ENGINE_GDS) FORCE
+	$(call separator_hash,$(SEPARATOR_BUILD)/6_final.def $(ENGINE_GDS) flow/engine/gds.py)
+
+$(SEPARATOR_GDS): $(SEPARATOR_BUILD)/gds.hash
+	set -o pipefail; $(PYTHON_EXE) flow/engine/gds.py --def $(SEPARATOR_BUILD)/6_final.def --top separator \
+	  --template $(PLATFORM_DIR)/sky130hd.lyt --technology $(SEPARATOR_BUILD)/klayout.lyt \
+	  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	  --lef $(SRAM_LEF) --lef $(ENGINE_LEF) \
+	  --gds $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds --gds $(SRAM_GDS) --gds $(ENGINE_GDS) \
+	  --out $@ 2>&1 | tee $(SEPARATOR_BUILD)/logs/gds.log
+
+gds-separator: $(SEPARATOR_GDS)
+
+# Picture
+$(SEPARATOR_BUILD)/separator.png: $(SEPARATOR_GDS) flow/engine/picture.py
+	$(PYTHON_EXE) flow/engine/picture.py --gds $(SEPARATOR_GDS) --layers $(PLATFORM_DIR)/sky130hd.lyp --out $@
+
+picture-separator: $(SEPARATOR_BUILD)/separator.png
+
+final-separator: gds-separator

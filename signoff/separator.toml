@@ -24,3 +24,21 @@ model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 # hardened engine, placed twice
 [[macro]]
 name = "engine"
+lef = "build/engine/engine.lef"
+gds = "build/engine/6_final.gds"
+lib = { slow = "build/engine/engine_ss.lib", typical = "build/engine/engine_tt.lib", fast = "build/engine/engine_ff.lib" }
+
+# SRAM address and mask pins
+# The SRAM view limits their slew to 0.04 ns, which no cell meets; the SDC holds
+# them to 0.75 ns with every other pin.
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAM's typical-only view sets 0.04 ns on its address and mask pins, which no sky130_fd_sc_hd driver reaches"
+
+# the top's own scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in[8]", "scan_in[9]", "scan_in[10]", "scan_in[11]", "scan_in[12]",
+         "scan_out[8]", "scan_out[9]", "scan_out[10]", "scan_out[11]", "scan_out[12]"]
+stage = "layout"
+reason = "scan insertion replaces the top's flip-flops and stitches chains 8 to 12 during global placement; chains 0 to 7 run through the engines in the RTL"

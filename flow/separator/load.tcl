@@ -1,0 +1,63 @@
+# Separator session setup
+
+set build $::env(SEPARATOR_BUILD)
+set platform $::env(PLATFORM_DIR)
+set kit_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+# Read the slow and fast corners
+# The SRAM has a typical view only, which serves both corners under the SDC's
+# derate on its cells.
+define_corners slow fast
+read_liberty -corner slow $kit_lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty -corner fast $kit_lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+read_liberty -corner slow $::env(ENGINE_LIB)
+read_liberty -corner fast $::env(ENGINE_FAST_LIB)
+read_liberty -corner slow $::env(SRAM_LIB)
+read_liberty -corner fast $::env(SRAM_LIB)
+
+# Take the RC, mode and report procedures from the engine's back end
+# Its mode switch reads the SDC named in ENGINE_SDC.
+set ::env(ENGINE_SDC) $::env(SDC)
+source flow/engine/back_end.tcl
+
+proc read_stage {stage} {
+  puts "Reading $::build/$stage.odb"
+  read_db $::build/$stage.odb
+  read_timing
+}
+
+proc read_timing {} {
+  read_sdc $::env(SDC)
+  source $::platform/setRC.tcl
+  set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
+}
+
+proc write_stage {stage} {
+  puts "Writing $::build/$stage.odb"
+  write_db $::build/$stage.odb.part
+  file rename -force $::build/$stage.odb.part $::build/$stage.odb
+}
+
+# Legalize with the register regions held
+# Padding crashes the legalizer where regions exist, so the regions are set
+# aside while their members stay where they are. conb_1 keeps a free site on
+# each side, because beside some cells it breaks the kit's npc.2 rule.
+source flow/separator/regions.tcl
+proc legalize {} {
+  set regions [set_regions_aside]
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  restore_regions $regions PLACED
+}
+
+# Report clock latency at both corners, with the engines' internal insertion
+proc report_clock_arrivals {stage} {
+  set report $::build/reports/${stage}_latency.txt
+  file mkdir [file dirname $report]
+  close [open $report w]
+  foreach scene {slow fast} {
+    puts "Clock latency at the $scene corner"
+    report_clock_latency -scenes $scene -include_internal_latency
+    report_clock_latency -scenes $scene -include_internal_latency >> $report
+  }
+}
