@@ -62,7 +62,7 @@ central band                985.10 um
 
 Each SRAM's own top edge, where its read pins are, sits 0.8 um inside a boundary of the 6.9 um global routing grid. In the south row this puts the top edge 0.8 um above a multiple of 6.9 um. In the flipped north row the read edge faces down, so its lower edge sits 0.8 um below a multiple of 6.9 um. Aligning the upper edge of the north row instead left its write pins straddling a grid boundary, and global routing reported 281 overflows, 224 of them along that edge. With the read edges aligned as above, a run that differed in nothing else reported none.
 
-Rows run right up to the macros, because the SRAM's wells stay more than 8 um inside its edges. Every channel is at least 14 um wide, so every row segment can hold taps.
+Rows run right up to the sides of the macros, because the SRAM's wells stay more than 8 um inside its edges. Every channel is at least 14 um wide, so every row segment can hold taps. Above and below every macro the rows stop 6.10 um short of its edge, which is the largest distance from an SRAM edge to the next 6.9 um gcell boundary beyond it. The global router takes a gcell that an SRAM edge cuts into as nearly closed to vertical wires, so cells in such a gcell overflowed it by one track once the scan flip-flops and hold buffers had filled the first register rows (``runs/separator_back_end.rst``).
 
 Central band
 ------------
@@ -112,7 +112,7 @@ write    42 write registers         10 rows along the write edge                
 
 A read region reaches 20 um beyond the outermost ``dout1`` pins at each end, and a write region spans the whole macro.
 
-Each region starts on the first whole row clear of its macro, because the global placer counts a macro that only touches a region as lying inside it. The global placer also diverges on these narrow regions (GPL-0304), so each register starts at the x of its macro pin and is held there through global placement. Detailed placement then legalizes it inside its region.
+Each region starts on the first whole row past the gcell boundary beyond its macro's edge, where the rows begin again. A region that touched the macro would also be counted by the global placer as lying inside it. The global placer also diverges on these narrow regions (GPL-0304), so each register starts at the x of its macro pin and is held there through global placement. Detailed placement then legalizes it inside its region.
 
 Power grid
 ----------

@@ -39,7 +39,7 @@ scan_in[12:0]     in     shift       scan chain inputs
 scan_out[12:0]    out    shift       scan chain outputs
 ================  =====  ==========  =====================================================
 
-In functional mode ``scan_en`` and ``test_mode`` are held low. The scan chains are described in the specification.
+In functional mode ``scan_en`` and ``test_mode`` are held low. The scan chains are described in the specification. Each ``scan_out`` bit follows the last flip-flop of its chain, so it has no meaning in functional mode, and the bits whose last flip-flop has no reset stay unknown until that flip-flop is first loaded.
 
 Segments
 --------

@@ -98,7 +98,7 @@ check-macros: $(SEPARATOR_BUILD)/release_macros.txt $(SEPARATOR_NETLIST) $(ENGIN
 check-floorplan: $(SEPARATOR_BUILD)/placed.odb $(SEPARATOR_BUILD)/outline.tcl
 	openroad -python -no_init -exit scripts/check_floorplan.py --db $(SEPARATOR_BUILD)/placed.odb \
 	  --outline $(SEPARATOR_BUILD)/outline.tcl --limits signoff/separator.limits.toml \
-	  --flow flow/separator/global_place.tcl flow/separator/report.tcl
+	  --flow flow/separator/global_place.tcl flow/separator/report.tcl flow/separator/global_route.tcl flow/separator/detail_route.tcl
 
 FORCE:
 

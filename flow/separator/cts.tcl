@@ -34,12 +34,14 @@ if {[llength $engine_gates] != 2} {
 
 # Build the tree for the top's own sinks
 # The engines' root gates are taken off the clock net first, so that the tree
-# is balanced over the top's registers and the SRAM gates alone.
+# is balanced over the top's registers and the SRAM gates alone. Level
+# balancing keeps the same number of levels across the top's 76 clock gates,
+# which the builder otherwise treats as sinks of unequal depth.
 set clock_net [[$block findBTerm core_clk] getNet]
 foreach gate $engine_gates {
   [$gate findITerm CLK] disconnect
 }
-clock_tree_synthesis -sink_clustering_enable -no_insertion_delay
+clock_tree_synthesis -sink_clustering_enable -balance_levels -no_insertion_delay
 
 # Hang the root gates on the root buffer
 # Each engine's clock then leaves the tree at its first level, and the engine's

@@ -119,8 +119,21 @@ place_macro -macro_name [[dict get $engines 1] getName] -location [list $engine1
 puts [format "floorplan: engines at x %.2f and %.2f, y %.2f" $engine0_left $engine1_left $engine_bottom]
 
 # Rows and taps
-# Rows run up to the macros, whose wells stay more than 8 um inside their edges.
-tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_x 0 -halo_width_y 0 -row_min_width $tap_row
+# Rows run up to the macros' sides, whose wells stay more than 8 um inside
+# their edges. Above and below the macros the rows are cut back to the next
+# 6.9 um gcell boundary beyond each SRAM edge. The global router takes a gcell
+# that an SRAM edge cuts into as nearly closed to vertical wires, and cells in
+# such gcells overflowed them by one track.
+set gcell 6.9
+set sram_halo 0.0
+foreach edge [list $south_bottom $north_bottom] {
+    set sram_halo [expr {max($sram_halo, $edge - floor($edge / $gcell) * $gcell)}]
+}
+foreach edge [list $south_top $north_top] {
+    set sram_halo [expr {max($sram_halo, ceil($edge / $gcell) * $gcell - $edge)}]
+}
+puts [format "floorplan: rows cut %.2f um above and below the macros" $sram_halo]
+tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_x 0 -halo_width_y $sram_halo -row_min_width $tap_row
 
 # Pins
 # Samples and scan inputs enter from the west, results and scan outputs leave to
@@ -212,17 +225,19 @@ proc registers_at {macro pattern direction} {
 # Regions for read and write registers
 # Each read register goes in a strip along its macro's read edge, within 100 um of
 # the dout1 pins, and each write register in a strip along the write edge.
-# The strips start on the first whole row clear of the edge, because the placer
-# counts a macro that merely touches a region as lying inside it.
+# The strips start on the first whole row past the gcell boundary beyond the
+# edge, where the rows begin again.
 set strip [expr {10 * 2.72}]
 proc rows_above {edge} {
-    global core_bottom strip
-    set bottom [expr {$core_bottom + ceil(($edge + 0.5 - $core_bottom) / 2.72) * 2.72}]
+    global core_bottom strip gcell
+    set clear [expr {ceil(($edge + 0.01) / $gcell) * $gcell}]
+    set bottom [expr {$core_bottom + ceil(($clear - $core_bottom) / 2.72) * 2.72}]
     return [list $bottom [expr {$bottom + $strip}]]
 }
 proc rows_below {edge} {
-    global core_bottom strip
-    set top [expr {$core_bottom + floor(($edge - 0.5 - $core_bottom) / 2.72) * 2.72}]
+    global core_bottom strip gcell
+    set clear [expr {floor(($edge - 0.01) / $gcell) * $gcell}]
+    set top [expr {$core_bottom + floor(($clear - $core_bottom) / 2.72) * 2.72}]
     return [list [expr {$top - $strip}] $top]
 }
 set read_owner {}

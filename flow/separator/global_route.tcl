@@ -6,15 +6,24 @@ read_stage cts
 set_calibre_rc
 
 # Route on met1 to met4
-# The top uses about 14% of its tracks, but a reserve like the engine's (0.6,
-# 0.45, 0.2 and 0.15) overflowed by one track in gcells that the SRAM edges cut
-# into, along the north write channel and at the mouth of the AHB channel. The
-# smaller reserve keeps met1 and met2 the most free for pin access.
+# The adjustments keep more of met1 and met2 free for pin access than the
+# platform's flat 0.2. They are set here only, so the placer never sees them.
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.5
-set_global_routing_layer_adjustment met2 0.3
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+set_global_routing_layer_adjustment met1 0.6
+set_global_routing_layer_adjustment met2 0.45
+set_global_routing_layer_adjustment met3 0.2
+set_global_routing_layer_adjustment met4 0.15
+
+# Take the tree's non-default rules off its nets
+# Where the router meets congestion it drops the rules one net at a time, with
+# a full round of congestion iterations after each, which took over an hour
+# before the rows at the SRAM edges were cut. Clock wires keep default spacing.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 pin_access
 global_route -congestion_report_file $build/reports/global_route_congestion.rpt -verbose
 

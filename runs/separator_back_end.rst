@@ -1,0 +1,60 @@
+Separator back end
+==================
+
+These runs took the top from its placed database through scan, the clock tree and routing. Timing is at ss_100C_1v60 for setup and ff_n40C_1v95 for hold, with 5% derates and the SRAM's typical-only view derated by 10%, so every figure at this level is an estimate until sign-off extracts the layout.
+
+Scan swap lost the register regions' places
+-------------------------------------------
+
+The first placement with the top's scan stitched read -5.07 ns at ``u_engine1/rep_data[11]``, against +1.68 ns before scan. The path showed a read register driving 0.665 pF with a slew of 9.7 ns into a buffer at (26, 63) um, in the far south-west corner.
+
+.. code-block:: text
+
+   2    0.665    9.661    7.280    7.280 ^ read_data[203]$_DFFE_PP_/Q (sky130_fd_sc_hd__sdfxtp_1)
+   2    0.102    0.807    3.787   11.067 ^ u_replay_crossbar/place17911/X (sky130_fd_sc_hd__buf_2)
+                                   -5.074   slack (VIOLATED)
+
+208 cells lay within 100 um of the core's origin. ``scan::replace`` builds each scan flip-flop as a new instance, so the read and write registers that the floorplan had placed and held in their regions came back at the origin, were held there through global placement and pulled the crossbar after them. Global placement now puts each region member back into its group, at its place and with its status, after the swap. Placed setup then read +1.88 ns.
+
+Clock tree against the engines' insertion delay
+-----------------------------------------------
+
+The first tree was built with the builder's default, which balances the top's sinks against each engine's insertion delay from its Liberty view (1.49 to 1.87 ns at ss_100C_1v60). It put chains of up to ten ``clkbuf_16`` on some branches.
+
+===================================  ==================  ==================
+Tree                                 Latency, slow       Spread, slow
+===================================  ==================  ==================
+balanced to the engines' views       3.03 to 8.51 ns     3.99 ns
+top only, root gates on the root     3.69 to 6.32 ns     2.63 ns
+===================================  ==================  ==================
+
+The second tree is built for the top's own sinks, with the engines' root gates taken off the clock net, and the gates are then hung on the root buffer's output, next to it. The engines' clock pins are reached at 2.58 ns, so their registers arrive at 4.07 to 4.45 ns, inside the top's spread. The top's own spread comes from its 76 clock gates, each with a small tree of its own, which the builder does not balance against each other. Core-domain skew is therefore not met by this tree.
+
+Global route overflow at the SRAM edges
+---------------------------------------
+
+Global routing of the second tree did not converge. After 20 congestion iterations 118 edges stayed one track over, mostly on met2.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            504617         86188           17.08%             1 /  0 /  3
+   met2            570979         70518           12.35%             0 /  1 / 108
+   met3            572608         56272            9.83%             2 /  0 /  5
+   met4            363660         23837            6.55%             0 /  1 /  2
+
+Every congested gcell lay in one of two rows, 30 at y = 510.6 um and 10 at y = 1911.3 um, and the nets through them were the SRAM pins' own nets (``read_data``, ``write_data``) and the cells in the first register rows. Those are the gcells that the south macros' read edges (511.40 um) and the north macros' write edges (1913.04 um) cut into from below. The north read edges (1496.50 um) and south write edges (94.86 um) cut their gcells by the same depths from above, and none of those overflowed, although their registers and pins are laid out in the same way. The router reduces a gcell's capacity toward the gcell above it for a blockage in it, so a gcell cut from below by a macro is nearly closed to the wires that leave its pins and cells upward.
+
+Nothing that changed only the router's settings helped.
+
+===========================================================  ==================
+Global route setting                                         Overflow
+===========================================================  ==================
+layer adjustments 0.6, 0.45, 0.2, 0.15, at placement         53
+layer adjustments 0.5, 0.3, 0.1, 0.1                         127 (10 iterations)
+as above, 0 on met2 and met4 within 7 um of each SRAM edge   141 (10 iterations)
+grid origin moved by 0.8 or 1.74 um                          127 (no change)
+the second global router (``-use_cugr``)                     2,607
+===========================================================  ==================
+
+With the overflow allowed, the stage reached antenna repair, which put in 2,927 diodes, and the incremental route after it stopped with GRT-0232. The floorplan now keeps every gcell that an SRAM edge cuts into free of cells, with a hard blockage from each macro edge to the next gcell boundary beyond it, and starts the register strips past that boundary.
