@@ -14,8 +14,8 @@ include tests/unit.mk
 include flow/engine.mk
 include flow/separator.mk
 include tests/gate.mk
--include flow/power.mk
--include flow/flat.mk
+include flow/power.mk
+include flow/flat.mk
 
 clean:
 	rm -rf $(BUILD)/*

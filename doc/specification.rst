@@ -343,3 +343,8 @@ Power intent
 ------------
 
 The block has one supply, ``vccd1`` and ``vssd1`` at 1.8 V, with the standard cells and the SRAMs on it. Full load is both engines iterating while capture streams a segment into a third slot. Idle is no segment held, with the engines, the macro ports and the formatter stopped at their gates, capture waiting for a header and ``ahb_hclk`` running. Idle standard-cell power must be at most 15% of full load. The static drop limit of 3% per rail is shared, 1% to the engine and 2% to the top, with each SRAM taken at 6 mW.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``c541b2f`` (the sync search's phase registers kept as packed vectors), which is the RTL that both levels were taken to GDS and sign-off from. None of the first full pass's reports called for an RTL change: its misses come from the top's clock tree and routing. After the freeze, an RTL change needs a reason from a report, a review or a failing test, and that reason is written in the change's run record.

@@ -263,3 +263,26 @@ Testbench                           What it measures
 =================================== ==================================================================
 
 The NCO phase register (``theta``) and the phase detector output (``phase_error``) have no ports, so ``tb_loop_delay`` reads them by name inside the tracker. A change of those names breaks its build, which fails ``make test``.
+
+Gate-level checks
+-----------------
+
+Two benches in ``tests/gate/`` run the final netlists with the kit's functional cell models (``-DFUNCTIONAL``, unit delay on the flip-flops and latches) and the SRAM model. They read the top's netlist (``build/separator/6_final.v``) with two copies of the engine's (``build/engine/6_final.v``), and each also runs on the engine alone. Make variables point them at other netlists, such as ``SEPARATOR_FINAL=build/separator/placed.v``.
+
+=========================  ===============================================================  ===========
+Target                     What it checks                                                   Simulator
+=========================  ===============================================================  ===========
+``make scan-shift``        every chain, 0 to 12, shifts exactly its listed length           Verilator
+``make four-state``        no control output is unknown after reset, and an ID read works   Icarus
+``make scan-shift-engine`` chains 0 to 3 of the engine alone                                Verilator
+``make four-state-engine`` the engine's control outputs after reset                         Icarus
+``make gate-faults``       each check fails on a broken input                               both
+=========================  ===============================================================  ===========
+
+The scan bench holds ``test_mode`` and ``scan_en`` high, shifts a pseudo-random pattern into every ``scan_in`` at once, and expects it back on each ``scan_out`` delayed by exactly the length that the chain lists give (``build/engine/scan_chains.txt`` for chains 0 to 3, repeated for 4 to 7 in ``u_engine1``, and ``build/separator/scan_chains.txt`` for 8 to 12). It then flushes a second pattern. Chain 12 is shifted by ``ahb_hclk`` at a period different from ``core_clk``'s, so a chain on the wrong clock shows.
+
+The four-state bench starts every register unknown, holds both resets for their minimum length from the interface document, releases them, and runs a few hundred core cycles with both streams and the bus idle. ``smp_ready``, ``res_valid``, ``res_last``, ``ahb_hreadyout`` and ``ahb_hresp`` must be known at every sampled edge after the reset and its synchronizers have settled. It then reads the ID register and expects the abort word of the core reset on the result stream. The reset lengths, the ID and the abort word are read from ``doc/interface.rst`` by ``tests/gate/interface.py``, so the bench follows the document.
+
+``make gate-faults`` writes broken copies of the inputs under ``build/gate/faults/`` (a chain list one flip-flop short, a netlist with one ``SCD`` tied low, a netlist with a control output driven to X, a copy of the interface document with another ID) and expects each check to fail on them. It was seen to catch all six.
+
+The four-state bench leaves out segments and records, reset recovery and removal timing, and every reset phase but one. Verilator is two-state, so the scan bench cannot see unknowns in the chains, and a list with the right lengths but the wrong order would pass it. Cell delays are zero, so shift timing is left to static timing. Nine ``scan_out`` bits are unknown after reset in functional mode, because the last flip-flops of their chains have no reset, which the interface allows.

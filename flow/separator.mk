@@ -130,8 +130,10 @@ $(eval $(call separator_back_end_stage,global_route,flow/separator/global_route.
   $(SEPARATOR_BUILD)/cts.odb flow/separator/global_route.tcl $(SEPARATOR_BACK_END)))
 $(eval $(call separator_back_end_stage,routed,flow/separator/detail_route.tcl,\
   $(SEPARATOR_BUILD)/global_route.odb flow/separator/detail_route.tcl $(SEPARATOR_BACK_END)))
+$(eval $(call separator_back_end_stage,eco,flow/separator/eco.tcl,\
+  $(SEPARATOR_BUILD)/routed.odb flow/separator/eco.tcl $(SEPARATOR_BACK_END)))
 $(eval $(call separator_back_end_stage,6_final,flow/separator/finish.tcl,\
-  $(SEPARATOR_BUILD)/routed.odb flow/separator/finish.tcl $(SEPARATOR_BACK_END)))
+  $(SEPARATOR_BUILD)/eco.odb flow/separator/finish.tcl $(SEPARATOR_BACK_END)))
 
 cts-separator: $(SEPARATOR_BUILD)/cts.odb
 route-separator: $(SEPARATOR_BUILD)/6_final.odb

@@ -2,7 +2,7 @@
 
 source flow/separator/load.tcl
 set ::clock_tree_built 1
-read_stage routed
+read_stage eco
 
 # Fill the rows
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -38,12 +38,15 @@ proc write_stage {stage} {
   file rename -force $::build/$stage.odb.part $::build/$stage.odb
 }
 
-# Legalize with the register regions held
-# Padding crashes the legalizer where regions exist, so the regions are set
-# aside while their members stay where they are. conb_1 keeps a free site on
-# each side, because beside some cells it breaks the kit's npc.2 rule.
+# Legalize in two passes
+# The first pass keeps the register regions, so that resized members move
+# inside them. Padding crashes the legalizer where regions exist, so the second
+# pass sets the regions aside, with their members held, and gives conb_1 a free
+# site on each side, because beside some cells it breaks the kit's npc.2 rule.
 source flow/separator/regions.tcl
 proc legalize {} {
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+  detailed_placement
   set regions [set_regions_aside]
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   detailed_placement

@@ -1,0 +1,143 @@
+# Idle and full-load power
+
+.PHONY: power-ratio
+
+POWER_BUILD ?= $(BUILD)/power
+POWER_LIMIT ?= 0.15
+POWER_MIN_SHARE ?= 0.98
+
+# Netlists and parasitics
+# An empty SPEF variable leaves that level without parasitics and marks the
+# result as a trial. POWER_PROPAGATED=0 keeps the clocks ideal on a netlist
+# that has no clock tree yet.
+POWER_TOP_NETLIST ?= $(SEPARATOR_BUILD)/6_final.v
+POWER_ENGINE_NETLIST ?= $(ENGINE_BUILD)/6_final.v
+POWER_TOP_SPEF ?= $(SEPARATOR_BUILD)/6_final.typical.spef
+POWER_ENGINE_SPEF ?= $(ENGINE_BUILD)/6_final.typical.spef
+POWER_PROPAGATED ?= 1
+POWER_SRAM_LIB := $(SRAM_KIT)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+POWER_SDC := flow/separator/separator.sdc
+
+# Two simulations or build jobs run at a time.
+POWER_JOBS := 2
+
+# Workload record
+# The RTL run of the top testbench gives the windows and writes every port
+# change, which the netlists then replay. The testbench cannot dump the
+# netlists itself, because tracing it stops Verilator 5.046 with an internal
+# error (V3Localize) and Icarus cannot compile it. The replay compares the
+# netlists' outputs with the record at every rising clock edge.
+POWER_RTL_FLAGS := --binary --timing --timescale 1ns/1ps -O3 -Wno-fatal -Wno-lint -Wno-style \
+	-DFUNCTIONAL -DUNIT_DELAY=\#1 -I$(CELL_MODELS) -j $(POWER_JOBS)
+POWER_RTL_SOURCES := $(CELL_SOURCES) $(SRAM_MODEL) $(RTL_SOURCES) tb/tb_separator.sv flow/power/port_recorder.sv
+
+# Stop on a missing or empty input
+define power_inputs
+	@for file in $(1); do \
+		if [ ! -s "$$file" ]; then echo "power: FAIL, input $$file is missing or empty"; exit 1; fi; \
+	done
+endef
+
+$(POWER_BUILD)/rtl.hash: FORCE
+	$(call power_inputs,$(POWER_RTL_SOURCES))
+	$(call content_hash,$(POWER_RTL_SOURCES))
+
+$(POWER_BUILD)/rtl/Vtb_separator: $(POWER_BUILD)/rtl.hash
+	@echo "power: building the RTL bench"
+	@rm -rf $(@D) && mkdir -p $(@D)
+	verilator $(POWER_RTL_FLAGS) --top-module tb_separator -Mdir $(@D) -o $(@F) \
+		$(POWER_RTL_SOURCES) > $(POWER_BUILD)/rtl.build.log 2>&1 \
+		|| (tail -20 $(POWER_BUILD)/rtl.build.log; echo "power: FAIL, RTL build"; exit 1)
+
+$(POWER_BUILD)/workload.ports $(POWER_BUILD)/windows.txt &: $(POWER_BUILD)/rtl/Vtb_separator
+	@echo "power: RTL workload run"
+	@rm -f $(POWER_BUILD)/workload.ports $(POWER_BUILD)/windows.txt
+	$< +test=workload +period_ns=12.5 +port_record=$(POWER_BUILD)/workload.ports > $(POWER_BUILD)/rtl_workload.log 2>&1 \
+		|| (tail -20 $(POWER_BUILD)/rtl_workload.log; echo "power: FAIL, RTL workload run"; exit 1)
+	@grep -q '^BENCH PASS' $(POWER_BUILD)/rtl_workload.log || (echo "power: FAIL, the RTL workload run did not pass"; exit 1)
+	@grep -E '^FIGURE (load|idle)_(start|end)_ns [0-9]+$$' $(POWER_BUILD)/rtl_workload.log > $(POWER_BUILD)/windows.part || true
+	@test $$(wc -l < $(POWER_BUILD)/windows.part) -eq 4 \
+		|| (cat $(POWER_BUILD)/windows.part; echo "power: FAIL, the RTL run did not print the four window figures"; exit 1)
+	@mv $(POWER_BUILD)/windows.part $(POWER_BUILD)/windows.txt
+	@cat $(POWER_BUILD)/windows.txt
+
+# Replay on the netlists
+# Icarus runs the replay because it keeps the cell models' unit delay on every
+# flip-flop, which Verilator drops. Without that delay the SRAM model samples
+# its inputs on the gated macro clocks after the flip-flops feeding them have
+# switched, and the macros store words at the wrong addresses.
+POWER_GATE_SOURCES := $(CELL_SOURCES) $(SRAM_MODEL) $(POWER_TOP_NETLIST) $(POWER_ENGINE_NETLIST) flow/power/power_replay.sv
+
+$(POWER_BUILD)/gate.hash: FORCE
+	$(call power_inputs,$(POWER_GATE_SOURCES))
+	$(call content_hash,$(POWER_GATE_SOURCES))
+
+$(POWER_BUILD)/replay.vvp: $(POWER_BUILD)/gate.hash
+	@echo "power: compiling the replay on $(POWER_TOP_NETLIST) and $(POWER_ENGINE_NETLIST)"
+	iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=\#1 -I$(CELL_MODELS) -s power_replay -o $@ \
+		$(POWER_GATE_SOURCES) > $(POWER_BUILD)/replay.build.log 2>&1 \
+		|| (tail -20 $(POWER_BUILD)/replay.build.log; echo "power: FAIL, replay build"; exit 1)
+
+# Window dumps
+# Both windows replay side by side, each from time zero to its end. The sed
+# escapes '/', '[' and ']' in the scope names, which the netlists' escaped
+# instance names carry and which OpenSTA would otherwise read as hierarchy and
+# bus delimiters.
+$(POWER_BUILD)/load.vcd $(POWER_BUILD)/idle.vcd &: $(POWER_BUILD)/replay.vvp $(POWER_BUILD)/workload.ports $(POWER_BUILD)/windows.txt
+	@rm -f $(POWER_BUILD)/load.vcd $(POWER_BUILD)/idle.vcd
+	@echo "power: replaying the load and idle windows"
+	@begin=$$(date +%s); \
+	for window in load idle; do \
+		start=$$(awk -v name=$${window}_start_ns '$$2 == name {print $$3}' $(POWER_BUILD)/windows.txt); \
+		end=$$(awk -v name=$${window}_end_ns '$$2 == name {print $$3}' $(POWER_BUILD)/windows.txt); \
+		vvp -n $< +replay=$(POWER_BUILD)/workload.ports +power_vcd=$(POWER_BUILD)/$$window.raw.vcd \
+			+power_start_ns=$$start +power_end_ns=$$end > $(POWER_BUILD)/$$window.log 2>&1 & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	echo "power: replays took $$(( $$(date +%s) - begin )) s"; \
+	for window in load idle; do \
+		grep '^REPLAY' $(POWER_BUILD)/$$window.log | sed "s/^/power: $$window /"; \
+		grep -q '^REPLAY PASS' $(POWER_BUILD)/$$window.log \
+			|| { tail -20 $(POWER_BUILD)/$$window.log; echo "power: FAIL, $$window replay"; status=1; }; \
+	done; \
+	exit $$status
+	@for window in load idle; do \
+		start=$$(awk -v name=$${window}_start_ns '$$2 == name {print $$3}' $(POWER_BUILD)/windows.txt); \
+		end=$$(awk -v name=$${window}_end_ns '$$2 == name {print $$3}' $(POWER_BUILD)/windows.txt); \
+		first=$$(grep -m1 '^#' $(POWER_BUILD)/$$window.raw.vcd | tr -d '#'); \
+		last=$$(tail -c 65536 $(POWER_BUILD)/$$window.raw.vcd | grep '^#' | tail -1 | tr -d '#'); \
+		echo "power: $$window dump from $$first to $$last ps, $$(du -h $(POWER_BUILD)/$$window.raw.vcd | cut -f1)"; \
+		test "$$first" = "$$((start * 1000))" && test $$((end * 1000 - last)) -lt 12500 \
+			|| { echo "power: FAIL, the $$window dump does not span $$start to $$end ns"; exit 1; }; \
+		sed -E '1,/\$$enddefinitions/{/\$$scope/s/([][/])/\\\1/g}' $(POWER_BUILD)/$$window.raw.vcd \
+			> $(POWER_BUILD)/$$window.vcd && rm $(POWER_BUILD)/$$window.raw.vcd || exit 1; \
+	done
+
+# Power at the typical corner
+POWER_STA_INPUTS := $(POWER_TOP_NETLIST) $(POWER_ENGINE_NETLIST) $(POWER_TOP_SPEF) $(POWER_ENGINE_SPEF) \
+	$(TYPICAL_LIB) $(POWER_SRAM_LIB) $(POWER_SDC) flow/power/power.tcl
+
+$(POWER_BUILD)/sta.hash: FORCE
+	$(call power_inputs,$(POWER_STA_INPUTS))
+	$(call content_hash,$(POWER_STA_INPUTS))
+
+# Keep the settings in a file, so that a change of limit or parasitics reruns OpenSTA
+$(POWER_BUILD)/settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(POWER_LIMIT) $(POWER_MIN_SHARE) $(POWER_PROPAGATED) $(POWER_TOP_SPEF) $(POWER_ENGINE_SPEF)" > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(POWER_BUILD)/power.txt: $(POWER_BUILD)/sta.hash $(POWER_BUILD)/settings.txt $(POWER_BUILD)/load.vcd $(POWER_BUILD)/idle.vcd
+	@echo "power: OpenSTA on both windows"
+	set -o pipefail; POWER_REPORT=$@ POWER_LIMIT=$(POWER_LIMIT) POWER_MIN_SHARE=$(POWER_MIN_SHARE) \
+	POWER_TOP_NETLIST=$(POWER_TOP_NETLIST) POWER_ENGINE_NETLIST=$(POWER_ENGINE_NETLIST) \
+	POWER_TOP_SPEF="$(POWER_TOP_SPEF)" POWER_ENGINE_SPEF="$(POWER_ENGINE_SPEF)" \
+	POWER_PROPAGATED=$(POWER_PROPAGATED) POWER_CELL_LIB=$(TYPICAL_LIB) POWER_SRAM_LIB=$(POWER_SRAM_LIB) POWER_SDC=$(POWER_SDC) \
+	POWER_WINDOWS=$(POWER_BUILD)/windows.txt POWER_LOAD_VCD=$(POWER_BUILD)/load.vcd POWER_IDLE_VCD=$(POWER_BUILD)/idle.vcd \
+	  sta -no_init -no_splash -threads 1 -exit flow/power/power.tcl 2>&1 | tee $(POWER_BUILD)/sta.log \
+	  || (echo "power: FAIL, see $@"; exit 1)
+
+# The result stands only on its last line
+power-ratio: $(POWER_BUILD)/power.txt
+	@tail -1 $< | grep -q '^POWER RATIO PASS' || (tail -1 $<; exit 1)
+	@tail -1 $<

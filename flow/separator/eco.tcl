@@ -1,0 +1,109 @@
+# Separator routing repair
+
+source flow/separator/load.tcl
+set ::clock_tree_built 1
+read_stage routed
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Find cells that abut an engine's side
+# The engine's abstract obstructs met1 right up to its edge, so a cell that
+# abuts it has met1 pins within the 0.14 um spacing of the obstruction, which
+# the router cannot clear.
+set engines {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "engine"} {
+    lappend engines [$inst getBBox]
+  }
+}
+set east {}
+set west {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [$master isFiller]} continue
+  set box [$inst getBBox]
+  foreach engine $engines {
+    if {[$box yMax] <= [$engine yMin] || [$box yMin] >= [$engine yMax]} continue
+    if {[$box xMin] == [$engine xMax]} {
+      lappend east $inst
+    } elseif {[$box xMax] == [$engine xMin]} {
+      lappend west $inst
+    }
+  }
+}
+puts "eco: [llength $east] cells abut an engine's east side and [llength $west] its west side"
+
+# Move them two sites off the engines
+# The global router follows the moves incrementally. Padding crashes the
+# legalizer where regions exist, so the regions are set aside, with their
+# members held, while the cells move.
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_global_routing_layer_adjustment met1 0.6
+set_global_routing_layer_adjustment met2 0.45
+set_global_routing_layer_adjustment met3 0.2
+set_global_routing_layer_adjustment met4 0.15
+global_route -start_incremental
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+set regions [set_regions_aside]
+if {[llength $east]} {
+  set_placement_padding -instances $east -left 2
+}
+if {[llength $west]} {
+  set_placement_padding -instances $west -right 2
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+foreach inst [concat $east $west] {
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+restore_regions $regions PLACED
+check_placement -verbose
+
+# Route the nets of every cell that moved again
+set moved 0
+set nets {}
+foreach inst [$block getInsts] {
+  if {[$inst getLocation] eq [dict get $before [$inst getName]]} continue
+  incr moved
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+puts "eco: $moved cells moved, [dict size $nets] nets to route again"
+foreach cell [concat $east $west] {
+  set box [$cell getBBox]
+  foreach engine $engines {
+    if {[$box yMax] > [$engine yMin] && [$box yMin] < [$engine yMax] && ([$box xMin] == [$engine xMax] || [$box xMax] == [$engine xMin])} {
+      error "eco: [$cell getName] still abuts an engine"
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -verbose 1 -output_drc $build/reports/eco_drc.rpt
+
+# Repair antennas that the new routes made
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  puts "Antenna repair round $round"
+  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+  detailed_route -verbose 1 -output_drc $build/reports/eco_drc_$round.rpt
+}
+if {[check_antennas -report_file $build/reports/eco_antennas.txt]} {
+  error "eco: antenna violations remain after three rounds"
+}
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+global_connect
+write_stage eco
