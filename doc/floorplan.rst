@@ -179,3 +179,46 @@ With placement parasitics the worst setup paths end at the slot manager's state 
 The half-cycle stage from ``dout1`` to the read registers keeps more than the 2 ns of margin that the specification asks for. With the 5 ns engine budgets of the stand-in instead, the worst paths were the engine scan ports crossing the die, at 0.541 ns, and shift mode had at least 7 ns of setup slack.
 
 The top's own scan chains (8 to 12) are not stitched yet, so ``check-floorplan`` counts the eight engine chains only. Clock tree, routing and parasitic extraction have not been run at this level.
+
+Back end
+--------
+
+The top's back end follows the engine's: one OpenROAD script for each stage, a database after each, a stage rerun only when the content of its inputs changes, and 8 threads whatever ``THREADS`` says. ``flow/separator/load.tcl`` reads the slow and fast corners with the engine's ``engine_ss.lib`` and ``engine_ff.lib`` and the SRAM's typical view in both, and takes the RC scaling, mode switch and stage reports from the engine's ``back_end.tcl``.
+
+=========================  ==========================================  ========================================
+Target                     Stage                                       Result
+=========================  ==========================================  ========================================
+``make cts-separator``     ``flow/separator/cts.tcl``                  ``build/separator/cts.odb``
+``make route-separator``   ``global_route.tcl``, ``detail_route.tcl``  ``global_route.odb``, ``routed.odb``,
+                           ``eco.tcl``, ``finish.tcl``                 ``eco.odb``, ``6_final.odb``, ``.def``,
+                                                                       ``.v`` and SPEF at three corners
+``make gds-separator``     ``flow/engine/gds.py``                      ``build/separator/6_final.gds``
+``make final-separator``   all of the above                            the GDS
+=========================  ==========================================  ========================================
+
+Scan
+~~~~
+
+Global placement swaps the top's 1,890 flip-flops for their scan twins before it places, puts the members of the register regions back into their regions at their places, and after placement stitches four core chains and the AHB chain by location with the engine's procedures (``flow/common/scan.tcl``). Chains 0 to 7 run through the engines, wired in the netlist.
+
+=======  ==============  ==========
+Chain    Clock           Flip-flops
+=======  ==============  ==========
+8        ``core_clk``    450
+9        ``core_clk``    450
+10       ``core_clk``    451
+11       ``core_clk``    450
+12       ``ahb_hclk``    89
+=======  ==============  ==========
+
+Clock tree
+~~~~~~~~~~
+
+The root gates of both engines are taken off ``core_clk`` before the tree is built, so that the tree builder balances the top's registers, its 76 clock gates and the SRAM port gates alone, with the same number of levels across the gates. The two gates are then hung on the root buffer's output, next to the root buffer at the centre of the die, so that each engine's clock leaves the tree at its first level and the engine's own insertion delay (1.49 to 1.87 ns at ss_100C_1v60 from its view) runs alongside the top's tree. ``repair_clock_nets`` then buffers the clock port's wire to the root and the gates' wires to the engines. The stage reads the SDC again, legalizes and repairs setup and hold in the ``func`` mode and hold in the ``shift`` mode, with a hold margin of 0.1 ns.
+
+Legalization runs twice each time: first with the register regions, so that a resized member moves inside its region, then with the regions set aside, one free site on each side of every tie cell, and every cell that abuts an engine's side moved two sites off it. The engine's abstract obstructs met1 right up to its edge, so such a cell left met1 spacing faults that the detailed router could not clear.
+
+Routing
+~~~~~~~
+
+Global routing uses the engine's layer adjustments and the same repairs, after the clock nets' non-default rules are taken off. Where the router meets congestion it drops those rules one net at a time with a full round of congestion iterations after each. The rows that stop short of every SRAM edge (see the macro rows above) are what keeps the global route free of overflow. The routing repair stage (``eco.tcl``) moves any cell that still abuts an engine after routing and routes its nets again, and passes the routed database on unchanged when there is none.

@@ -7,31 +7,20 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Find cells that abut an engine's side
-# The engine's abstract obstructs met1 right up to its edge, so a cell that
-# abuts it has met1 pins within the 0.14 um spacing of the obstruction, which
-# the router cannot clear.
+# Legalization keeps cells off the engines, and this stage moves any that the
+# later repairs left there. With none, the routed database goes on unchanged.
+lassign [engine_neighbours] east west
+puts "eco: [llength $east] cells abut an engine's east side and [llength $west] its west side"
+if {![llength $east] && ![llength $west]} {
+  write_stage eco
+  exit
+}
 set engines {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "engine"} {
     lappend engines [$inst getBBox]
   }
 }
-set east {}
-set west {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [$master isFiller]} continue
-  set box [$inst getBBox]
-  foreach engine $engines {
-    if {[$box yMax] <= [$engine yMin] || [$box yMin] >= [$engine yMax]} continue
-    if {[$box xMin] == [$engine xMax]} {
-      lappend east $inst
-    } elseif {[$box xMax] == [$engine xMin]} {
-      lappend west $inst
-    }
-  }
-}
-puts "eco: [llength $east] cells abut an engine's east side and [llength $west] its west side"
 
 # Move them two sites off the engines
 # The global router follows the moves incrementally. Padding crashes the
@@ -49,10 +38,10 @@ foreach inst [$block getInsts] {
 }
 set regions [set_regions_aside]
 if {[llength $east]} {
-  set_placement_padding -instances $east -left 2
+  set_placement_padding -instances [lmap inst $east {get_cells [$inst getName]}] -left 2
 }
 if {[llength $west]} {
-  set_placement_padding -instances $west -right 2
+  set_placement_padding -instances [lmap inst $west {get_cells [$inst getName]}] -right 2
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 foreach inst [concat $east $west] {

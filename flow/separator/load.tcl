@@ -38,17 +38,56 @@ proc write_stage {stage} {
   file rename -force $::build/$stage.odb.part $::build/$stage.odb
 }
 
+# Cells that abut an engine's side, as two lists, east and west
+# The engine's abstract obstructs met1 right up to its edge, so a cell that
+# abuts it has met1 pins within the 0.14 um spacing of the obstruction, which
+# the router cannot clear.
+proc engine_neighbours {} {
+  set block [ord::get_db_block]
+  set engines {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "engine"} {
+      lappend engines [$inst getBBox]
+    }
+  }
+  set east {}
+  set west {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [$master isFiller]} continue
+    set box [$inst getBBox]
+    foreach engine $engines {
+      if {[$box yMax] <= [$engine yMin] || [$box yMin] >= [$engine yMax]} continue
+      if {[$box xMin] == [$engine xMax]} {
+        lappend east $inst
+      } elseif {[$box xMax] == [$engine xMin]} {
+        lappend west $inst
+      }
+    }
+  }
+  return [list $east $west]
+}
+
 # Legalize in two passes
 # The first pass keeps the register regions, so that resized members move
 # inside them. Padding crashes the legalizer where regions exist, so the second
-# pass sets the regions aside, with their members held, and gives conb_1 a free
-# site on each side, because beside some cells it breaks the kit's npc.2 rule.
+# pass sets the regions aside, with their members held. It gives conb_1 a free
+# site on each side, because beside some cells it breaks the kit's npc.2 rule,
+# and moves every cell that abuts an engine two sites off it.
 source flow/separator/regions.tcl
 proc legalize {} {
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
   detailed_placement
   set regions [set_regions_aside]
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  lassign [engine_neighbours] east west
+  if {[llength $east]} {
+    set_placement_padding -instances [lmap inst $east {get_cells [$inst getName]}] -left 2
+  }
+  if {[llength $west]} {
+    set_placement_padding -instances [lmap inst $west {get_cells [$inst getName]}] -right 2
+  }
+  puts "legalize: [llength $east] cells moved off an engine's east side and [llength $west] off its west side"
   detailed_placement
   restore_regions $regions PLACED
 }
