@@ -202,7 +202,7 @@ Target                     Result
 ``make cts-engine``        ``build/engine/cts.odb``, with the clock tree and timing repair
 ``make route-engine``      ``build/engine/6_final.odb``, ``.def``, ``.v`` and the extracted SPEF
 ``make gds-engine``        ``build/engine/6_final.gds``
-``make views-engine``      ``engine.lef``, ``engine_ss.lib`` and ``engine_ff.lib``
+``make views-engine``      ``engine.lef``, ``engine_ss.lib``, ``engine_tt.lib``, ``engine_ff.lib``
 ``make picture-engine``    ``build/engine/engine.png``, a picture of the routing
 ``make final-engine``      the GDS and the views
 =========================  ===================================================================
@@ -291,7 +291,6 @@ View                   Content
 ``engine_ff.lib``      ff_n40C_1v95 with min RC, ``out_valid`` valid 1.11 ns after the clock
 =====================  ================================================================
 
-Note that ``flow/separator.mk`` looks for ``engine_slow.lib`` and not for these names.
 
 Results
 ~~~~~~~
@@ -358,7 +357,7 @@ record       ``run``                      ``runs/signoff.csv`` has no row for th
 
 The back end needs no ECO stage at present, since nothing in the routed database fails.
 
-Timing views
+Typical view
 ~~~~~~~~~~~~
 
-The engine's views are written at ss_100C_1v60 and ff_n40C_1v95 only. The top's sign-off also needs a typical view, because without one it takes the engine as a block with only a typical view and derates it by 10%. Writing ``engine_tt.lib`` in a session of its own is the next step of this stage.
+The top's sign-off and power figures also need the engine at the typical corner. ``flow/engine/typical.tcl`` extracts ``6_final.odb`` with the kit's ``nom`` rules into ``6_final.typical.spef`` in a stage of its own, so the final stage and its slow and fast SPEF stay as they are, and ``make views-engine`` writes ``engine_tt.lib`` from it in a third session with that corner alone. A rerun of the whole back end from the committed scripts gave the same netlist, views and abstract, and the engine signed off again on them (``signoff run signoff/engine.toml -j 4``, SIGNOFF PASS, 28 checks passed).

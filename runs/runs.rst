@@ -13,6 +13,12 @@ back end, first           engine     clock tree       +1.060     0       +0.099 
 back end, second          engine     final            +1.292     0       +0.108    0          0      139,996     ``engine_back_end.rst``
 back end, third           engine     sign-off         +1.437     0       +0.098    0          0      140,169     ``engine_back_end.rst``
 placement                 separator  placement        +1.68      0       \-        10 (GR)    \-     \-          ``separator_place.rst``
+scan, regions at origin
+scan, regions kept
+tree against views
+tree for the top alone
+rows cut at SRAM edges
+cells off engine sides
 ========================  =========  ===============  =========  ======  ========  =========  =====  ==========  ===========================
 
 The model's own evaluation runs are in ``model_sync_search.rst``.

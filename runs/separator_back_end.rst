@@ -58,3 +58,36 @@ the second global router (``-use_cugr``)                     2,607
 ===========================================================  ==================
 
 With the overflow allowed, the stage reached antenna repair, which put in 2,927 diodes, and the incremental route after it stopped with GRT-0232. The floorplan now keeps every gcell that an SRAM edge cuts into free of cells, with a hard blockage from each macro edge to the next gcell boundary beyond it, and starts the register strips past that boundary.
+
+Rows cut at the SRAM edges
+--------------------------
+
+With the rows cut 6.10 um back from every SRAM edge, a trial global route of the placed top had no overflow, and neither had the global route stage after the clock tree and its repairs. Setup read -0.368 ns (TNS -2.92 ns) with global-route parasitics after repair, and hold +0.075 ns.
+
+Detailed routing then kept 14 met1 spacing faults through all 64 of its iterations, every one at x = 1400.70 um, the east side of ``u_engine0``.
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+           bbox = (1400.7000, 765.7350) - (1400.9400, 765.9650) on Layer met1
+
+Eight cells abutted the engine there (buffers, two clock buffers and a capture register). The engine's abstract obstructs met1 right up to its edge, so each put met1 pins within 0.14 um of the obstruction, and no route could clear them. Each antenna round of the stage ran the router's 64 iterations again, and the run was stopped.
+
+Cells off the engines' sides
+----------------------------
+
+Every legalization now pads a cell that abuts an engine two sites off it (36 cells after the clock tree, 4 after the global route's repairs). Global routing again had no overflow, with setup at -0.159 ns (TNS -0.68 ns) and hold at +0.079 ns, and detailed routing reached no violation.
+
+The three antenna rounds of the stage put in 489, 159 and 89 diodes and left 7 nets, each into a met4 address pin of an SRAM.
+
+.. code-block:: text
+
+   Net: u_slot\[2\].u_slot_bank.u_bank0/net7348
+     Pin:   u_slot\[2\].u_slot_bank.u_bank0/u_macro/addr1[8] (sky130_sram_2kbyte_1rw1r_32x512_8)
+       Layer: met4
+         Partial area ratio: 14315.73
+         Required ratio: 9407.24 (Side area) (VIOLATED)
+
+The stage stopped on them, without writing its database. It now keeps the routed database and leaves the nets to sign-off's antenna check, and the run was repeated from the global route.
+
+Setup misses of this size come from the clock tree rather than from logic. The worst path runs from ``smp_last`` on the west edge to ``u_slot_manager/state_q``, whose clock arrives 2.3 ns before the register that sets the ports' mean arrival. Detailed routing was started with that miss, because the first full pass of the top was wanted before the tree is rebuilt.

@@ -9,12 +9,25 @@ set dbu [$block getDbUnitsPerMicron]
 # Find cells that abut an engine's side
 # Legalization keeps cells off the engines, and this stage moves any that the
 # later repairs left there. With none, the routed database goes on unchanged.
+# A diode's only met1 is its supply rails, so diodes may abut an engine.
+proc without_diodes {insts} {
+  set kept {}
+  foreach inst $insts {
+    if {![string match *__diode_* [[$inst getMaster] getName]]} {
+      lappend kept $inst
+    }
+  }
+  return $kept
+}
 lassign [engine_neighbours] east west
+set east [without_diodes $east]
+set west [without_diodes $west]
 puts "eco: [llength $east] cells abut an engine's east side and [llength $west] its west side"
 if {![llength $east] && ![llength $west]} {
   write_stage eco
   exit
 }
+set antennas_before [check_antennas]
 set engines {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "engine"} {
@@ -83,13 +96,15 @@ global_route -end_incremental
 detailed_route -verbose 1 -output_drc $build/reports/eco_drc.rpt
 
 # Repair antennas that the new routes made
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+# The nets that the routing stage left over its ratio are not counted here.
+for {set round 1} {$round <= 3 && [check_antennas] > $antennas_before} {incr round} {
   puts "Antenna repair round $round"
   repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
   detailed_route -verbose 1 -output_drc $build/reports/eco_drc_$round.rpt
 }
-if {[check_antennas -report_file $build/reports/eco_antennas.txt]} {
-  error "eco: antenna violations remain after three rounds"
+set antennas [check_antennas -report_file $build/reports/eco_antennas.txt]
+if {$antennas > $antennas_before} {
+  error "eco: $antennas antenna violations, $antennas_before before the repair"
 }
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
