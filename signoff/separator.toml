@@ -42,3 +42,37 @@ ports = ["scan_in[8]", "scan_in[9]", "scan_in[10]", "scan_in[11]", "scan_in[12]"
          "scan_out[8]", "scan_out[9]", "scan_out[10]", "scan_out[11]", "scan_out[12]"]
 stage = "layout"
 reason = "scan insertion replaces the top's flip-flops and stitches chains 8 to 12 during global placement; chains 0 to 7 run through the engines in the RTL"
+
+# AHB-Lite lets a slave treat BUSY as IDLE, so only htrans[1] is decoded
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave answers IDLE and BUSY alike with a zero-wait OKAY, so only ahb_htrans[1] is decoded"
+
+# register crossing between ahb_hclk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["register_request", "register_acknowledge"]
+reason = "four-phase handshake of the register crossing; each side takes the other's level through two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.first_q", "u_core_reset.second_q"]
+reason = "the core reset asserts asynchronously and is released through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_running"]
+reason = "the core side's running flag clears the AHB side's running synchronizer asynchronously while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["held_address", "held_write", "held_data"]
+reason = "held by the AHB side from the request until the acknowledge returns; the core side reads them only on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["held_read_data"]
+to = ["ahb_hrdata"]
+reason = "held by the core side from its acknowledge until the next request; the AHB side loads it into ahb_hrdata only on its synchronized acknowledge"
