@@ -14,9 +14,10 @@ View                   Use
 ``separator.gds``      layout, with both engines and the SRAMs
 ``separator.lef``      abstract for placement and routing at the chip level
 ``separator_ss.lib``   timing model at ss_100C_1v60, written in a session of its own
+``separator_tt.lib``   timing model at tt_025C_1v80, written in a session of its own
 ``separator_ff.lib``   timing model at ff_n40C_1v95, written in a session of its own
 ``separator.v``        netlist with scan
-``separator_*.spef``   parasitics, one file for each corner
+``separator_*.spef``   parasitics at the slow, typical and fast corners
 ``separator.sdc``      constraints, functional and shift modes
 =====================  ==============================================================
 

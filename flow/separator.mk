@@ -163,3 +163,33 @@ $(SEPARATOR_BUILD)/separator.png: $(SEPARATOR_GDS) flow/engine/picture.py
 picture-separator: $(SEPARATOR_BUILD)/separator.png
 
 final-separator: gds-separator
+
+# Hand-off views
+# Each Liberty view is written in a session with its own corner alone, from
+# the SDC without its driving cell.
+VIEWS_BUILD := $(BUILD)/views
+SEPARATOR_HANDOFF := $(VIEWS_BUILD)/separator.gds $(VIEWS_BUILD)/separator.lef $(VIEWS_BUILD)/separator_ss.lib \
+  $(VIEWS_BUILD)/separator_tt.lib $(VIEWS_BUILD)/separator_ff.lib $(VIEWS_BUILD)/separator.v $(VIEWS_BUILD)/separator.sdc
+
+.PHONY: views
+
+$(SEPARATOR_BUILD)/views.hash: $(SEPARATOR_GDS) FORCE
+	$(call separator_hash,$(SEPARATOR_BUILD)/6_final.odb $(SEPARATOR_GDS) $(wildcard $(SEPARATOR_BUILD)/6_final.*.spef) \
+	  $(ENGINE_BUILD)/engine_ss.lib $(ENGINE_BUILD)/engine_tt.lib $(ENGINE_BUILD)/engine_ff.lib \
+	  flow/separator/separator.sdc flow/separator/views.tcl)
+
+$(SEPARATOR_HANDOFF) &: $(SEPARATOR_BUILD)/views.hash
+	@mkdir -p $(VIEWS_BUILD) $(SEPARATOR_BUILD)/logs
+	echo "# Written by flow/separator.mk from flow/separator/separator.sdc, without its driving cell" > $(VIEWS_BUILD)/separator_views.sdc
+	grep -v '^set_driving_cell ' flow/separator/separator.sdc >> $(VIEWS_BUILD)/separator_views.sdc
+	@if cmp -s <(tail -n +2 $(VIEWS_BUILD)/separator_views.sdc) flow/separator/separator.sdc; then echo "No set_driving_cell in flow/separator/separator.sdc"; exit 1; fi
+	set -o pipefail; for corner in slow typical fast; do \
+	  SEPARATOR_BUILD=$(SEPARATOR_BUILD) ENGINE_BUILD=$(ENGINE_BUILD) VIEWS=$(VIEWS_BUILD) VIEW_CORNER=$$corner SRAM_LIB=$(SRAM_LIB) \
+	    openroad -exit -no_splash -threads $(SEPARATOR_THREADS) flow/separator/views.tcl 2>&1 | tee $(SEPARATOR_BUILD)/logs/views_$$corner.log || exit 1; \
+	done
+	cp $(SEPARATOR_GDS) $(VIEWS_BUILD)/separator.gds
+	cp $(SEPARATOR_BUILD)/6_final.v $(VIEWS_BUILD)/separator.v
+	for corner in slow typical fast; do cp $(SEPARATOR_BUILD)/6_final.$$corner.spef $(VIEWS_BUILD)/separator_$$corner.spef; done
+	cp flow/separator/separator.sdc $(VIEWS_BUILD)/separator.sdc
+
+views: $(SEPARATOR_HANDOFF)

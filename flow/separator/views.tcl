@@ -1,0 +1,36 @@
+# Separator views for the chip
+
+# Load one corner only
+# With several corners in one session, the fast view takes the slow corner's
+# clock-to-output and hides hold misses at the chip level.
+set build $::env(SEPARATOR_BUILD)
+set views $::env(VIEWS)
+set corner $::env(VIEW_CORNER)
+set kit_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set corner_lib [dict get {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95} $corner]
+set view_name [dict get {slow ss typical tt fast ff} $corner]
+define_corners $corner
+read_liberty -corner $corner $kit_lib/sky130_fd_sc_hd__$corner_lib.lib
+read_liberty -corner $corner $::env(ENGINE_BUILD)/engine_$view_name.lib
+read_liberty -corner $corner $::env(SRAM_LIB)
+read_db $build/6_final.odb
+read_spef -corner $corner $build/6_final.$corner.spef
+
+# Read the SDC without its driving cell
+# write_timing_model would count the clock port's driver into every arc.
+set ::clock_tree_built 1
+set ::SIGNOFF_MODE func
+read_sdc $views/separator_views.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_clock_latency -source 0 [all_clocks]
+
+# Write the timing model and the abstract
+write_timing_model -library_name separator_$view_name -cell_name separator $views/separator_$view_name.lib.part
+file rename -force $views/separator_$view_name.lib.part $views/separator_$view_name.lib
+puts "Wrote $views/separator_$view_name.lib"
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/separator.lef.part
+  file rename -force $views/separator.lef.part $views/separator.lef
+  puts "Wrote $views/separator.lef"
+}
