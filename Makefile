@@ -7,7 +7,7 @@ PYTHON ?= python3
 
 .PHONY: all model cases test bench ci signoff clean
 
-all: final-engine final-separator
+all: final-engine final-separator views
 
 include model/model.mk
 include tests/unit.mk

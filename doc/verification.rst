@@ -269,15 +269,15 @@ Gate-level checks
 
 Two benches in ``tests/gate/`` run the final netlists with the kit's functional cell models (``-DFUNCTIONAL``, unit delay on the flip-flops and latches) and the SRAM model. They read the top's netlist (``build/separator/6_final.v``) with two copies of the engine's (``build/engine/6_final.v``), and each also runs on the engine alone. Make variables point them at other netlists, such as ``SEPARATOR_FINAL=build/separator/placed.v``.
 
-=========================  ===============================================================  ===========
-Target                     What it checks                                                   Simulator
-=========================  ===============================================================  ===========
-``make scan-shift``        every chain, 0 to 12, shifts exactly its listed length           Verilator
-``make four-state``        no control output is unknown after reset, and an ID read works   Icarus
-``make scan-shift-engine`` chains 0 to 3 of the engine alone                                Verilator
-``make four-state-engine`` the engine's control outputs after reset                         Icarus
-``make gate-faults``       each check fails on a broken input                               both
-=========================  ===============================================================  ===========
+============================  ===============================================================  ===========
+Target                        What it checks                                                   Simulator
+============================  ===============================================================  ===========
+``make scan-shift``           every chain, 0 to 12, shifts exactly its listed length           Verilator
+``make four-state``           no control output is unknown after reset, and an ID read works   Icarus
+``make scan-shift-engine``    chains 0 to 3 of the engine alone                                Verilator
+``make four-state-engine``    the engine's control outputs after reset                         Icarus
+``make gate-faults``          each check fails on a broken input                               both
+============================  ===============================================================  ===========
 
 The scan bench holds ``test_mode`` and ``scan_en`` high, shifts a pseudo-random pattern into every ``scan_in`` at once, and expects it back on each ``scan_out`` delayed by exactly the length that the chain lists give (``build/engine/scan_chains.txt`` for chains 0 to 3, repeated for 4 to 7 in ``u_engine1``, and ``build/separator/scan_chains.txt`` for 8 to 12). It then flushes a second pattern. Chain 12 is shifted by ``ahb_hclk`` at a period different from ``core_clk``'s, so a chain on the wrong clock shows.
 
@@ -286,3 +286,17 @@ The four-state bench starts every register unknown, holds both resets for their 
 ``make gate-faults`` writes broken copies of the inputs under ``build/gate/faults/`` (a chain list one flip-flop short, a netlist with one ``SCD`` tied low, a netlist with a control output driven to X, a copy of the interface document with another ID) and expects each check to fail on them. It was seen to catch all six.
 
 The four-state bench leaves out segments and records, reset recovery and removal timing, and every reset phase but one. Verilator is two-state, so the scan bench cannot see unknowns in the chains, and a list with the right lengths but the wrong order would pass it. Cell delays are zero, so shift timing is left to static timing. Nine ``scan_out`` bits are unknown after reset in functional mode, because the last flip-flops of their chains have no reset, which the interface allows.
+
+Idle and full-load power
+------------------------
+
+``make power-ratio`` measures the standard-cell power of the final netlists in the workload run's two windows, at tt_025C_1v80 with the typical SPEF of both levels, and fails if idle exceeds 15% of full load. The RTL run of the top testbench (``+test=workload``) gives the windows (``FIGURE load_start_ns`` to ``idle_end_ns``) and records every port change, through ``flow/power/port_recorder.sv`` bound into the testbench. ``flow/power/power_replay.sv`` plays that record into the top's and the engine's netlists in Icarus, compares the outputs with the record at every clock edge, and dumps one window at a time. OpenSTA then reads each dump and reports power by group. The testbench cannot dump the netlists itself, because tracing it stops Verilator 5.046 with an internal error and Icarus cannot compile it, and Verilator drops the cell models' unit delays, which lets the SRAM model sample its inputs after they change.
+
+=============  ==========  =============  ==========  ===============  ==============
+Window         Sequential  Combinational  Clock       Standard cells   SRAMs (apart)
+=============  ==========  =============  ==========  ===============  ==============
+full load      17.78 mW    12.61 mW       17.55 mW    47.94 mW         6.76 mW
+idle           0.43 mW     0.30 mW        2.09 mW     2.82 mW          0.14 mW
+=============  ==========  =============  ==========  ===============  ==============
+
+Idle is 5.9% of full load. All 104 clock gates are closed in the idle window, and the idle figure is mostly the top's clock tree down to the gates and the flip-flops that no gate stops. The SRAMs are left out of both figures, as the target asks, and with them the ratio would be 6.0%. Every pin but 768 takes its activity from the dump (99.5%). The 512 SRAM pins and the 256 read registers' inputs that the SRAMs drive are read with no activity, and the free-running clock nets ahead of the gates take the clock's rate. The windows are whole nanoseconds, and registers without a reset are unknown in the dump until first loaded, which OpenSTA counts as half a transition.

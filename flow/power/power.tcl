@@ -180,7 +180,14 @@ proc measure {window vcd} {
     set unannotated_cells [dict create]
     set clock_counts [dict create]
     set net_gates [dict create]
+    set unconnected 0
     foreach pin $leaf_pins {
+        # Leave out pins on no net, such as the outputs of the clock tree's dummy loads
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || $net eq "NULL"} {
+            incr unconnected
+            continue
+        }
         set origin [lindex [get_property $pin activity] 2]
         dict incr origins $origin
         if {$origin eq "clock"} {
@@ -193,7 +200,8 @@ proc measure {window vcd} {
             dict incr unannotated_cells [get_property [get_cells -of_objects $pin] ref_name]
         }
     }
-    set total_pins [llength $leaf_pins]
+    set total_pins [expr {[llength $leaf_pins] - $unconnected}]
+    note "Pins on no net  $unconnected, not counted"
     set vcd_pins [expr {[dict exists $origins vcd] ? [dict get $origins vcd] : 0}]
     set clock_pins [expr {[dict exists $origins clock] ? [dict get $origins clock] : 0}]
     set share [expr {double($vcd_pins + $clock_pins) / $total_pins}]

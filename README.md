@@ -23,7 +23,7 @@ Each figure names the run that made it. Timing at the top rests on the SRAM's ty
 | Separator hold, ff_n40C_1v95 (estimate) | 0 ns | HOLD_TOP | same run |
 | Flat timing, both levels' netlists and parasitics | 0 ns | setup +0.345 ns, hold -0.016 ns (`smp_data[0]`, port budget read flat) | `make flat-timing` |
 | Core-domain skew, flat | 0.7 ns | 2.496 ns at ss_100C_1v60, 0.881 ns at ff_n40C_1v95 (missed) | `make flat-skew` |
-| Idle power | 15% of full load | POWER_RATIO | `make power-ratio` |
+| Idle power | 15% of full load | 5.9%: 2.82 mW idle against 47.94 mW at full load, final netlists with typical parasitics | `make power-ratio` |
 | Separator static drop | 2% | IR_TOP | `signoff run signoff/separator.toml` |
 | Outline | 3:2 at 45% | 2,980.8 x 1,988.3 um core, 43.4% over the whole design (flow's figure 48.4%) | `scripts/utilization.py` |
 | Engine cells | about 14,000 | 14,807 logic cells | `make synth-engine` |
