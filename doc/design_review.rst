@@ -16,7 +16,7 @@ The plan was reviewed for ordinary operation, limits and mode changes, and budge
      - high
      - Engine clocks gated at the root and shut while idle, so a core reset never reaches an engine on a running clock. A one-cycle ``job_start`` can be lost with the slot left owned.
      - Root gates held open during the core reset and for 4 cycles after it. ``rst_n`` asserts the engine's flip-flops asynchronously. No job in those cycles, and ``job_start`` held until ``job_busy``.
-     - ``core_reset`` (reset in mid-pass of each engine, then a new segment at the first free cycle), ``both_resets``, and the engine's four-state simulation after reset
+     - ``core_reset`` (reset in mid-pass of each engine, then a new segment at the first free cycle), ``both_resets``, and the four-state simulations of the final netlists (``make four-state``, ``make four-state-engine``)
    * - R2
      - high
      - ``ahb_hresetn`` through a synchronizer leaves the slave in reset for two cycles after release, so a write in the first cycle is lost with OKAY.
@@ -66,7 +66,7 @@ The plan was reviewed for ordinary operation, limits and mode changes, and budge
      - medium
      - SRAM input hold is signed off on a typical-only model, and write registers at the macro edges leave paths of little more than a clock-to-output. Slow silicon needs the inputs held longer.
      - Every SRAM input pin gets an extra hold margin, derived from the slow-to-typical delay ratio, at both corners.
-     - The separator's constraints (a hold uncertainty on the SRAM clock pins), timed at both corners in sign-off once the top is routed
+     - The separator's constraints (a hold uncertainty of 0.142 ns on the SRAM clock pins), timed at both corners in the whole sign-off run of the routed top, where hold is met (+0.050 ns at ff_n40C_1v95, ``runs/separator_back_end.rst``)
    * - C4
      - medium
      - A write promised to survive an AHB reset is lost when the reset falls before the core sees the request, depending on clock phase.

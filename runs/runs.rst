@@ -19,6 +19,7 @@ tree against views
 tree for the top alone
 rows cut at SRAM edges
 cells off engine sides
+first full pass
 ========================  =========  ===============  =========  ======  ========  =========  =====  ==========  ===========================
 
 The model's own evaluation runs are in ``model_sync_search.rst``.

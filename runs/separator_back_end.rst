@@ -91,3 +91,43 @@ The three antenna rounds of the stage put in 489, 159 and 89 diodes and left 7 n
 The stage stopped on them, without writing its database. It now keeps the routed database and leaves the nets to sign-off's antenna check, and the run was repeated from the global route.
 
 Setup misses of this size come from the clock tree rather than from logic. The worst path runs from ``smp_last`` on the west edge to ``u_slot_manager/state_q``, whose clock arrives 2.3 ns before the register that sets the ports' mean arrival. Detailed routing was started with that miss, because the first full pass of the top was wanted before the tree is rebuilt.
+
+First full pass
+---------------
+
+The repeated run kept its routed database with the 7 antenna nets, found nothing for the repair stage to move (diodes, whose only met1 is the supply rails, may abut an engine), filled, extracted and streamed the GDS. The flow's own figures after extraction were +0.095 ns of setup at ss_100C_1v60 and +0.051 ns of hold at ff_n40C_1v95, in the ``func`` mode.
+
+The whole sign-off run (``signoff run signoff/separator.toml -j 8``) first failed crossings, with 445 crossings and no ``[[crossing]]`` entry, and structure, on ``ahb_htrans[0]``, which the slave does not decode. With the handshake, reset and held-register crossings listed and the unread bit allowed, both passed (7 of 7 items each) and the run was started again.
+
+==================  ============  ============  ============  ============
+Mode                Setup, ss     Hold, ss      Setup, ff     Hold, ff
+==================  ============  ============  ============  ============
+func                +0.096 ns     +0.403 ns     +3.848 ns     +0.050 ns
+shift               +5.850 ns     +0.403 ns     +10.392 ns    +0.050 ns
+==================  ============  ============  ============  ============
+
+Slack, corners, parasitics, sdc, constrained, exceptions, placement, routing, grid, ir (0.27% against 2%), power, lvs, macros, equiv, rtl, crossings, structure, bench, gatesim, coverage and mutants passed. The SRAM inputs were timed with their extra 0.092 ns of hold uncertainty at both corners and met it. Three checks failed, all in the layout:
+
+.. code-block:: text
+
+   FAIL  antenna      fail nets: 7 nets break an antenna rule: u_capture.word_data[28] on met1 at place8396/A (ratio 752.30, at most 400.00), ...
+   FAIL  electrical   fail slew/func/ss_100C_1v60: 1081 pins over; worst u_slot[0].u_slot_bank.u_write0.write_enable$_DFF_PN0_/CLK 1.481 ns (at most 0.75)
+                      fail capacitance/func/ss_100C_1v60: 1 pins over; worst u_slot[1].u_slot_bank.u_bank1/u_macro/dout1[15] 105.3 fF (at most 27.56)
+   FAIL  clocks       fail port_skew/func/ss_100C_1v60/core_clk: 1.4781 ns (at most 0.5), u_slot_manager/state_q[3]$_DFFE_PN0P_/CLK at 3.42, mean 4.898
+
+The project's own scripts ran on the same netlists and parasitics.
+
+===========================  ==================================================================  =======
+Script                       Result                                                              Verdict
+===========================  ==================================================================  =======
+``make scan-shift``          13 chains, 6,562 flip-flops, 9,309 bits compared, 0 mismatches      PASS
+``make four-state``          5 control outputs known at every edge from 369.8 ns, ID 0x5EB50001  PASS
+``make power-ratio``         idle 2.82 mW against 47.94 mW at full load, 5.9%                    PASS
+``make flat-timing``         setup +0.345 ns, hold -0.016 ns (``smp_data[0]``, read flat)        FAIL
+``make flat-skew``           2.496 ns at ss_100C_1v60, 0.881 ns at ff_n40C_1v95                  FAIL
+``make check-macros-final``  every macro in the release list                                     PASS
+===========================  ==================================================================  =======
+
+Every miss comes from the top's clock tree. Its 76 gated subtrees reach their registers between 3.24 and 6.21 ns at ss_100C_1v60, which the port-skew check and the flat skew both see, and which costs the input paths into the slot manager their budget. Some leaves in slot 0's write channel were left with slews up to 1.48 ns. The next work is a tree whose gated branches are balanced to a common latency, with the engines' internal insertion delay taken into it, and buffered leaves in the write channels.
+
+Not run in this pass: a whole run recorded with ``--record``, so ``runs/signoff.csv`` has no row for the separator.

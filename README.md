@@ -4,7 +4,7 @@ The burst separator is a block of the receiver of a small-satellite 406 MHz sear
 
 ![Separator after routing](runs/separator_layout.png)
 
-The block is not signed off. The engine is signed off at its own level (SIGNOFF PASS). The top is routed to GDS and has been through a whole `signoff run` of both modes, which leaves the items in `signoff/pending` open: seven antenna nets into SRAM address pins, the core-domain skew of the top's clock tree, and the checks listed there. The RTL is frozen at commit `c541b2f` (see the specification, RTL freeze).
+The block is not signed off. The engine is signed off at its own level (SIGNOFF PASS). The top is routed to GDS and has been through a whole `signoff run` of both modes and every corner. Its setup, hold, drop, LVS, power, bench, gate simulation, coverage and mutants pass, and its open items stand in `signoff/pending`: seven antenna nets, slew on the core clock's leaves in slot 0's write channel and one SRAM output's load, the spread of the registers at the ports, and the flat core-domain skew, which all come from the top's clock tree and routing. The RTL is frozen at commit `c541b2f` (see the specification, RTL freeze).
 
 ## Targets and results
 
@@ -19,12 +19,12 @@ Each figure names the run that made it. Timing at the top rests on the SRAM's ty
 | Engine setup, every mode at ss_100C_1v60, 5% OCV | 0 ns | +1.437 ns (routed, extracted) | `signoff run signoff/engine.toml` (`runs/engine_back_end.rst`) |
 | Engine hold, every mode and corner | 0 ns | +0.098 ns | same run |
 | Engine static drop | 1% | 0.012% | same run |
-| Separator setup, ss_100C_1v60, 5% OCV (estimate) | 0 ns | SETUP_TOP | `signoff run signoff/separator.toml` (`runs/separator_back_end.rst`) |
-| Separator hold, ff_n40C_1v95 (estimate) | 0 ns | HOLD_TOP | same run |
+| Separator setup, ss_100C_1v60, 5% OCV (estimate) | 0 ns | +0.096 ns in func, +5.85 ns in shift (routed, extracted) | `signoff run signoff/separator.toml` (`runs/separator_back_end.rst`) |
+| Separator hold, ff_n40C_1v95 (estimate) | 0 ns | +0.050 ns in both modes, the SRAM inputs with their extra 0.092 ns of hold margin | same run |
 | Flat timing, both levels' netlists and parasitics | 0 ns | setup +0.345 ns, hold -0.016 ns (`smp_data[0]`, port budget read flat) | `make flat-timing` |
 | Core-domain skew, flat | 0.7 ns | 2.496 ns at ss_100C_1v60, 0.881 ns at ff_n40C_1v95 (missed) | `make flat-skew` |
 | Idle power | 15% of full load | 5.9%: 2.82 mW idle against 47.94 mW at full load, final netlists with typical parasitics | `make power-ratio` |
-| Separator static drop | 2% | IR_TOP | `signoff run signoff/separator.toml` |
+| Separator static drop | 2% | 0.27%, fed at the met5 pins on the west and east edges (SRAMs at 6 mW each) | `signoff run signoff/separator.toml` |
 | Outline | 3:2 at 45% | 2,980.8 x 1,988.3 um core, 43.4% over the whole design (flow's figure 48.4%) | `scripts/utilization.py` |
 | Engine cells | about 14,000 | 14,807 logic cells | `make synth-engine` |
 | Separator own cells | about 9,000 | 6,772 logic cells (17,091 cells with scan, tree, repair and diodes after routing) | `make synth-separator`, `make route-separator` |
