@@ -160,25 +160,22 @@ The top reads the engine's placed abstract (``build/engine/engine.lef``) and slo
 Results at placement
 --------------------
 
-These figures come from ``make place-separator`` with the engine's own views. Timing is at ss_100C_1v60 in func mode, with ideal clocks, 5% OCV and the typical-only SRAM view derated by 10%, so it is an estimate.
+These figures come from ``make place-separator`` with the engine's own views and the top's scan stitched. Timing is at ss_100C_1v60 in func mode, with ideal clocks, 5% OCV and the typical-only SRAM view derated by 10%, so it is an estimate.
 
 ===========================================  ==================
 Figure                                        Value
 ===========================================  ==================
-worst setup slack, placement parasitics       1.678 ns
-worst setup slack, global route parasitics    -2.405 ns
-total negative slack, global route            -22.6 ns
-worst hold slack                              0.070 ns
-half-cycle read stage, worst setup slack      5.15 ns
-global route overflow                         10
+worst setup slack, placement parasitics       1.392 ns
+worst setup slack, global route parasitics    0.625 ns
+worst hold slack                              0.086 ns
+half-cycle read stage, worst setup slack      4.96 ns
+global route overflow                         0
 ``make check-floorplan``                      every check passes
 ===========================================  ==================
 
-With placement parasitics the worst setup paths end at the slot manager's state register (``u_slot_manager/state_q``), and every path meets its constraint. With global route parasitics the worst are the register reads of the handshake. Each runs from the AHB side's held address (``held_address``) through the register file's decode and read multiplexer to the core side's held read data (``held_read_data``), about 8.5 ns at placement against the crossing's bound of 12.5 ns, and it loses another 6 ns to longer wires around the crowded south centre. The AHB read data output (``ahb_hrdata[8]``) misses by 0.88 ns there too. The ten overflows lie in the gcell row along the read edge of the south macro of slot 2, under the register file and the handshake. No timing repair runs in these stages, so these paths are the first work for the repair after the clock tree.
+Before the rows were cut back from the SRAM edges, the same trial global route left 53 overflows along the south macros' read edges and the north macros' write edges, and before scan the register read path from ``held_address`` to ``held_read_data`` read -2.41 ns there (``runs/separator_place.rst``). The half-cycle stage from ``dout1`` to the read registers keeps more than the 2 ns of margin that the specification asks for.
 
-The half-cycle stage from ``dout1`` to the read registers keeps more than the 2 ns of margin that the specification asks for. With the 5 ns engine budgets of the stand-in instead, the worst paths were the engine scan ports crossing the die, at 0.541 ns, and shift mode had at least 7 ns of setup slack.
-
-The top's own scan chains (8 to 12) are not stitched yet, so ``check-floorplan`` counts the eight engine chains only. Clock tree, routing and parasitic extraction have not been run at this level.
+The top's own scan chains (8 to 12) are stitched in global placement, so ``check-floorplan`` counts all 13 chains.
 
 Back end
 --------
@@ -222,3 +219,20 @@ Routing
 ~~~~~~~
 
 Global routing uses the engine's layer adjustments and the same repairs, after the clock nets' non-default rules are taken off. Where the router meets congestion it drops those rules one net at a time with a full round of congestion iterations after each. The rows that stop short of every SRAM edge (see the macro rows above) are what keeps the global route free of overflow. The routing repair stage (``eco.tcl``) moves any cell that still abuts an engine after routing and routes its nets again, and passes the routed database on unchanged when there is none.
+
+Results after routing
+~~~~~~~~~~~~~~~~~~~~~
+
+The figures come from the whole sign-off run of the routed top (``runs/separator_back_end.rst``), with the engines read from their views and the SRAMs from their typical view, so they are estimates.
+
+=========================================  =====================================================
+Figure                                     Value
+=========================================  =====================================================
+setup, ss_100C_1v60                        +0.096 ns (func), +5.850 ns (shift)
+hold, ff_n40C_1v95                         +0.050 ns in both modes
+global route overflow, router violations   0 and 0
+antenna nets over their ratio              7
+static drop                                0.27% of 1.8 V
+core clock latency at the top's sinks      3.24 to 6.21 ns at ss_100C_1v60
+standard cells, with tree, repair, diodes  17,091 cells, 154,421 um2
+=========================================  =====================================================

@@ -128,6 +128,6 @@ Script                       Result                                             
 ``make check-macros-final``  every macro in the release list                                     PASS
 ===========================  ==================================================================  =======
 
-Every miss comes from the top's clock tree. Its 76 gated subtrees reach their registers between 3.24 and 6.21 ns at ss_100C_1v60, which the port-skew check and the flat skew both see, and which costs the input paths into the slot manager their budget. Some leaves in slot 0's write channel were left with slews up to 1.48 ns. The next work is a tree whose gated branches are balanced to a common latency, with the engines' internal insertion delay taken into it, and buffered leaves in the write channels.
+Every miss comes from the top's clock tree. Its 76 gated subtrees reach their registers between 3.24 and 6.21 ns at ss_100C_1v60, which the port-skew check and the flat skew both see, and which costs the input paths into the slot manager their budget. The slew misses come from the tree's macro-sink leaves. The builder puts the SRAM port gates and the slots' ``pending_q`` and ``write_enable`` registers on a tree of their own, and one of its leaves, ``clknet_4_5__leaf_core_clk``, drives 12 sinks over 1.4 by 0.64 mm from a single ``clkbuf_16``, which gives 1.48 ns at the far end in slot 0's write channel. ``repair_clock_nets`` buffers only the wire from the clock port to the root. The next work is a tree whose gated branches are balanced to a common latency, with the engines' internal insertion delay taken into it, and a diameter bound on the macro sinks' clusters (``-macro_clustering_max_diameter``).
 
 Not run in this pass: a whole run recorded with ``--record``, so ``runs/signoff.csv`` has no row for the separator.
