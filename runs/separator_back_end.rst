@@ -106,7 +106,7 @@ func                +0.096 ns     +0.403 ns     +3.848 ns     +0.050 ns
 shift               +5.850 ns     +0.403 ns     +10.392 ns    +0.050 ns
 ==================  ============  ============  ============  ============
 
-Slack, corners, parasitics, sdc, constrained, exceptions, placement, routing, grid, ir (0.27% against 2%), power, lvs, macros, equiv, rtl, crossings, structure, bench, gatesim, coverage and mutants passed. The SRAM inputs were timed with their extra 0.092 ns of hold uncertainty at both corners and met it. Three checks failed, all in the layout:
+Slack, corners, parasitics, sdc, constrained, exceptions, placement, routing, grid, ir (0.27% against 2%), power, drc (36 minutes, the engine and SRAMs as checked black boxes), lvs, levels, goals, macros, equiv, rtl, crossings, structure, bench, gatesim, coverage and mutants passed, 27 checks in all. The SRAM inputs were timed with their extra 0.092 ns of hold uncertainty at both corners and met it. Three checks failed, all in the layout:
 
 .. code-block:: text
 
@@ -130,4 +130,4 @@ Script                       Result                                             
 
 Every miss comes from the top's clock tree. Its 76 gated subtrees reach their registers between 3.24 and 6.21 ns at ss_100C_1v60, which the port-skew check and the flat skew both see, and which costs the input paths into the slot manager their budget. The slew misses come from the tree's macro-sink leaves. The builder puts the SRAM port gates and the slots' ``pending_q`` and ``write_enable`` registers on a tree of their own, and one of its leaves, ``clknet_4_5__leaf_core_clk``, drives 12 sinks over 1.4 by 0.64 mm from a single ``clkbuf_16``, which gives 1.48 ns at the far end in slot 0's write channel. ``repair_clock_nets`` buffers only the wire from the clock port to the root. The next work is a tree whose gated branches are balanced to a common latency, with the engines' internal insertion delay taken into it, and a diameter bound on the macro sinks' clusters (``-macro_clustering_max_diameter``).
 
-Not run in this pass: a whole run recorded with ``--record``, so ``runs/signoff.csv`` has no row for the separator.
+The verdict was SIGNOFF FAIL. Besides the three checks above, record stopped with an error, because ``runs/signoff.csv`` had no row for the separator, and an error is not covered by the pending list. The figures were then recorded from the checks that give them (``signoff run signoff/separator.toml --only size,bench,placement,routing,slack,power --record``), so the next whole run compares against that row. A whole run after the recording has not been made.

@@ -4,7 +4,7 @@ The burst separator is a block of the receiver of a small-satellite 406 MHz sear
 
 ![Separator after routing](runs/separator_layout.png)
 
-The block is not signed off. The engine is signed off at its own level (SIGNOFF PASS). The top is routed to GDS and has been through a whole `signoff run` of both modes and every corner. Its setup, hold, drop, LVS, power, bench, gate simulation, coverage and mutants pass, and its open items stand in `signoff/pending`: seven antenna nets, slew on the core clock's leaves in slot 0's write channel and one SRAM output's load, the spread of the registers at the ports, and the flat core-domain skew, which all come from the top's clock tree and routing. The RTL is frozen at commit `c541b2f` (see the specification, RTL freeze).
+The block is not signed off. The engine is signed off at its own level (SIGNOFF PASS). The top is routed to GDS and has been through a whole `signoff run` of both modes and every corner. The run gave SIGNOFF FAIL. Its setup, hold, drop, DRC, LVS, power, bench, gate simulation, coverage and mutants pass, the record check stopped because the separator had no row in `runs/signoff.csv` yet (recorded since), and its open items stand in `signoff/pending`: seven antenna nets, slew on the core clock's leaves in slot 0's write channel and one SRAM output's load, the spread of the registers at the ports, and the flat core-domain skew, which all come from the top's clock tree and routing. The RTL is frozen at commit `c541b2f` (see the specification, RTL freeze).
 
 ## Targets and results
 
