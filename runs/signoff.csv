@@ -17,3 +17,18 @@ engine,setup_slack_ns,1.43744
 engine,synth_cells,15392
 engine,timed_endpoints,9868
 engine,wire_length_um,421667
+separator,bench_idle_end_ns,444431
+separator,bench_idle_start_ns,419431
+separator,bench_load_end_ns,39356
+separator,bench_load_start_ns,26769
+separator,bench_pass_cycles,2081
+separator,bench_separation_cycles,12476
+separator,cell_area_um2,154421
+separator,core_area_um2,5.92678e+06
+separator,die_area_um2,6.03233e+06
+separator,hold_slack_ns,0.050137
+separator,period_ns,12.5
+separator,power_mw,89.3404
+separator,setup_slack_ns,0.095636
+separator,synth_cells,7065
+separator,wire_length_um,1.6556e+06
