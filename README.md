@@ -50,6 +50,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 | `make place-engine`, `make place-separator` | each level through detailed placement |
 | `make final-engine` | the engine routed, with its GDS, abstract and Liberty views at three corners |
 | `make final-separator` | the top routed, with its GDS |
+| `make views` | the hand-off views in `build/views/`: GDS, LEF, Liberty at ss, tt and ff, netlist, SPEF at three corners, SDC |
 | `make scan-shift`, `make four-state` | gate-level scan flush and four-state reset run of the final netlists |
 | `make flat-timing`, `make flat-skew` | both levels timed together, and the core clock's skew over both |
 | `make power-ratio` | idle and full-load standard-cell power at the typical corner, and their ratio |
