@@ -79,13 +79,65 @@ foreach inst [$block getInsts] {
   $clock_pin connect $root_net
   puts [format "cts: datapath gate %s moved from %s to %s" [$inst getName] [$leaf getName] [$root_net getName]]
 }
+
 set ::clock_tree_built 1
 read_timing
 set_calibre_rc
 
+# Buffer the trunk
+# The builder leaves the wire from the core_clk pin at the south edge to the
+# root buffer near the centre, about 1 mm, unbuffered. Routed, with the
+# antenna diodes that its length draws, it loaded the port with 543 fF and
+# gave the root buffer 2.59 ns of slew at ss. Clock buffers split it into
+# legs of at most 260 um along the path up the south centre channel and
+# across to the root, the first 20 um inside the pin, so that the port
+# drives one buffer. They are clock buffers, which the balance stage follows
+# as part of the tree.
+set trunk_cell sky130_fd_sc_hd__clkbuf_16
+set trunk_legs 4
+set pin_box [[$block findBTerm core_clk] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+set root_pin [$root findITerm A]
+set root_box [$root_pin getBBox]
+set root_pin_x [expr {([$root_box xMin] + [$root_box xMax]) / 2.0 / $dbu}]
+set root_pin_y [expr {([$root_box yMin] + [$root_box yMax]) / 2.0 / $dbu}]
+set rise [expr {abs($root_pin_y - $pin_y)}]
+set path_length [expr {$rise + abs($root_pin_x - $pin_x)}]
+set leg [expr {($path_length - 20.0) / $trunk_legs}]
+if {$leg > 260.0} {
+  error [format "cts: trunk legs of %.0f um, more than 260 um" $leg]
+}
+proc trunk_point {distance} {
+  global pin_x pin_y root_pin_x root_pin_y rise
+  set up [expr {$root_pin_y > $pin_y ? 1 : -1}]
+  if {$distance <= $rise} {
+    return [list $pin_x [expr {$pin_y + $up * $distance}]]
+  }
+  set across [expr {$root_pin_x > $pin_x ? 1 : -1}]
+  return [list [expr {$pin_x + $across * ($distance - $rise)}] $root_pin_y]
+}
+estimate_parasitics -placement
+set load [get_pins [$root getName]/A]
+for {set index [expr {$trunk_legs - 1}]} {$index >= 0} {incr index -1} {
+  set name clock_trunk_$index
+  set location [trunk_point [expr {20.0 + $index * $leg}]]
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $trunk_cell -net [get_nets [$clock_net getName]] \
+    -load_pins $load -location $location -buffer_name $name -net_name ${name}_net]]
+  if {$buffer eq "NULL"} {
+    error "cts: no trunk buffer $name after insert_buffer"
+  }
+  set load [get_pins [$buffer getName]/A]
+  puts [format "cts: trunk buffer %s at (%.1f, %.1f) um" [$buffer getName] {*}$location]
+}
+set port_loads [llength [$clock_net getITerms]]
+if {$port_loads != 1} {
+  error "cts: core_clk drives $port_loads pins after the trunk, not 1"
+}
+
 # Buffer the long clock wires
-# The port's wire to the root buffer and the root gates' wires to the engines
-# are left unbuffered by the tree builder.
+# The root gates' wires to the engines and the other wires that the tree
+# builder leaves longer than the resizer's limit get repeaters.
 estimate_parasitics -placement
 repair_clock_nets
 

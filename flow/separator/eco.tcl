@@ -56,8 +56,11 @@ proc snapshot {} {
 }
 
 # Route the changed nets again
-proc reroute {before label} {
+proc reroute {before label {more {}}} {
   lassign [changed_nets $before] count nets
+  foreach name $more {
+    dict set nets $name [[ord::get_db_block] findNet $name]
+  }
   puts "eco: $label changed $count cells, [dict size $nets] nets to route again"
   dict for {name net} $nets {
     set wire [$net getWire]
@@ -109,46 +112,549 @@ if {[llength $east] || [llength $west]} {
   reroute $before moves
 }
 
-# Repair hold on the extracted layout
+# Repair slew and capacitance on the routed nets
+# The global route stage repairs on its first routes and then routes again
+# from the start, and some nets came out several times longer than their pins
+# need: read_data[163] ran 2.5 mm for 386 um between its pins, 0.45 pF on a
+# sdfxtp_4. Sign-off found 223 pins over the 0.75 ns slew limit at ss. The
+# resizer ignores extracted parasitics here (EST-0027), so the nets are
+# estimated from the routes that the incremental route loads, which gave the
+# same 0.49 pF. repair_design mends the signal nets, and leaves the clock nets
+# to the step below.
+global_route -start_incremental
+set before [snapshot]
+estimate_parasitics -global_routing
+puts "eco: [sta::max_slew_violation_count] pins over the slew limit and [sta::max_capacitance_violation_count] over their capacitance limit before the repair"
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+# Buffer the clock nets that break the slew limit
+# Left after repair_design are the tree's own nets: the long legs from the
+# tree builder's leaves to the group buffers of the tree stage, up to 1.8 ns
+# of slew at ss, and a few upper nets. A net over 0.6 ns gets a clkbuf_16:
+# with one load, half way along, and with several, in front of the half of
+# its loads that lie farthest from the driver, at their centre. The balance
+# below evens out the delay that the buffers add.
+proc clock_tree_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  set queue [lmap port {core_clk ahb_hclk} {[$block findBTerm $port] getNet}]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $nets [$net getName]]} continue
+    dict set nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {__(clkbuf|clkinv|sdlclkp|clkdlybuf4s\d+|buf)_\d+$} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict values $nets]
+}
+proc point {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+set clock_buffers 0
+foreach net [clock_tree_nets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set worst 0.0
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+    if {[$iterm isInputSignal] && ![string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  if {$worst <= 0.6 || ![llength $loads]} continue
+  lassign [point $driver] driver_x driver_y
+  if {[llength $loads] == 1} {
+    lassign [point [lindex $loads 0]] x y
+    set chosen $loads
+    set location [list [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]]
+  } else {
+    set ranked [lsort -real -decreasing -index 0 [lmap iterm $loads {
+      lassign [point $iterm] x y
+      list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm
+    }]]
+    set chosen [lmap entry [lrange $ranked 0 [expr {[llength $ranked] / 2 - 1}]] {lindex $entry 1}]
+    set xs [lmap iterm $chosen {lindex [point $iterm] 0}]
+    set ys [lmap iterm $chosen {lindex [point $iterm] 1}]
+    set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  }
+  set name clock_eco_repeater_$clock_buffers
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets [$net getName]] \
+    -load_pins [lmap iterm $chosen {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
+    -location $location -buffer_name $name -net_name ${name}_net
+  puts [format "eco: %s at %.3f ns of slew, a clkbuf_16 in front of %d of its %d loads" [$net getName] $worst [llength $chosen] [llength $loads]]
+  incr clock_buffers
+}
+puts "eco: $clock_buffers clock buffers put in"
+legalize
+check_placement -verbose
+reroute $before design
+write_stage eco_repaired
+
+# Extract the repaired layout
 # The tree's delay cells speed up more from the slow to the fast corner than
 # its wires, so some paths that met hold before routing miss it once extracted.
-# Setup is held by repair_timing's own check while it adds the buffers.
 file mkdir $build/logs
 set extract_log $build/logs/eco_extract.log
-if {[catch {exec env EXTRACT_STAGE=routed openroad -exit -no_splash -threads [ord::thread_count] flow/separator/extract.tcl > $extract_log 2>@1} message]} {
-  error "eco: extraction of the routed layout failed, see $extract_log: $message"
+if {[catch {exec env EXTRACT_STAGE=eco_repaired openroad -exit -no_splash -threads [ord::thread_count] flow/separator/extract.tcl > $extract_log 2>@1} message]} {
+  error "eco: extraction of the repaired layout failed, see $extract_log: $message"
 }
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/routed.$corner.spef
+  read_spef -corner $corner $build/eco_repaired.$corner.spef
 }
+
+# Balance the clocks on the extracted layout
+# The balance stage evens the leaves on placement parasitics, and the branches
+# that routing takes round the SRAMs come out later by more than its tolerance:
+# extracted, the core clock's leaves spread 1.2 ns at ss. Most late leaves
+# carry the balance stage's delay cells in front of their leaf buffer, and a
+# delay cell whose output drives only the next cell of its leaf's chain is
+# taken out when the leaf lies past the target by at least the cell's delay.
+# The target is the latest arrival that the leaves can reach with all such
+# cells out, so that no leaf is later than it, and the early leaves are padded
+# up to it as in the balance stage. Each cell's delay, and the delay of each
+# kind of cell put in, is read from the extracted layout.
+set report [open $build/reports/eco_balance.txt w]
+set pad_prefix clock_eco_balance
+proc estimate_clock {} {}
+proc begin_round {} {}
+proc end_round {} {}
+source flow/separator/clock_balance.tcl
+
+# The smallest step is a clkbuf_2 here
+# Two clkbuf_1 put in front of leaf buffers in the crowded write strips,
+# legalized away from them, took a leaf 0.95 ns later where their median
+# promised 0.35 ns. A clkbuf_2 drives such a wire with less spread.
+set delay_cells {
+  0.9 sky130_fd_sc_hd__clkdlybuf4s50_1
+  0.45 sky130_fd_sc_hd__clkdlybuf4s25_1
+  0.0 sky130_fd_sc_hd__clkbuf_2
+}
+set nominal_delay {
+  sky130_fd_sc_hd__clkdlybuf4s50_1 0.85
+  sky130_fd_sc_hd__clkdlybuf4s25_1 0.5
+  sky130_fd_sc_hd__clkbuf_2 0.15
+}
+
+proc cell_delay {cell} {
+  set input [get_property [get_pins [$cell getName]/A] arrival_max_rise]
+  set output [get_property [get_pins [$cell getName]/X] arrival_max_rise]
+  return [expr {$output - $input}]
+}
+
+# The delay cells in front of a leaf's buffer that serve that leaf alone
+proc removable_cells {net} {
+  global block
+  set output [[$block findNet $net] getFirstOutput]
+  if {$output eq "NULL" || ![string match *clock_*balance_* [[$output getInst] getName]]} {
+    return {}
+  }
+  set cells {}
+  set input [[$output getInst] findITerm A]
+  while {1} {
+    set upstream [$input getNet]
+    set loads 0
+    foreach iterm [$upstream getITerms] {
+      incr loads [$iterm isInputSignal]
+    }
+    set driver [$upstream getFirstOutput]
+    if {$loads != 1 || $driver eq "NULL"} break
+    set cell [$driver getInst]
+    if {![string match *clock_*balance_* [$cell getName]] \
+      || ![regexp {__(clkdlybuf4s\d+|clkbuf)_\d+$} [[$cell getMaster] getName]]} break
+    lappend cells [list $cell [cell_delay $cell]]
+    set input [$cell findITerm A]
+  }
+  return $cells
+}
+
+set removed_loads {}
+proc eco_balance {clock} {
+  global tolerance delay_cells removed_loads
+  set leaves [sink_leaves $clock]
+  set spans [leaf_spans $leaves]
+  lassign [report_spans $clock extracted $spans] early late
+
+  # Delay of each kind of cell that the padding puts in
+  # Cells that an earlier round took out have no nets and are not timed.
+  set measured {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match *clock_*balance_* [$inst getName]] && [[$inst findITerm A] getNet] ne "NULL"} {
+      dict lappend measured [[$inst getMaster] getName] [cell_delay $inst]
+    }
+  }
+  set estimate {}
+  foreach {threshold cell} $delay_cells {
+    if {![dict exists $measured $cell] || [llength [dict get $measured $cell]] < 5} {
+      dict set estimate $cell [dict get $::nominal_delay $cell]
+      note [format "eco: %s %.3f ns at ss, its nominal delay" $cell [dict get $estimate $cell]]
+      continue
+    }
+    set delays [lsort -real [dict get $measured $cell]]
+    dict set estimate $cell [lindex $delays [expr {[llength $delays] / 2}]]
+    note [format "eco: %s %.3f ns at ss, median of %d" $cell [dict get $estimate $cell] [llength $delays]]
+  }
+
+  # Target
+  set target $early
+  set removable {}
+  dict for {net span} $spans {
+    set cells [removable_cells $net]
+    dict set removable $net $cells
+    set reach [expr {[lindex $span 1] - [tcl::mathop::+ 0.0 {*}[lmap entry $cells {lindex $entry 1}]]}]
+    set target [expr {max($target, $reach)}]
+  }
+  note [format "eco: %s target %.3f ns" $clock $target]
+
+  # Take out delay cells on the late leaves
+  set names {}
+  dict for {net span} $spans {
+    set excess [expr {[lindex $span 1] - $target}]
+    foreach entry [lsort -real -decreasing -index 1 [dict get $removable $net]] {
+      lassign $entry cell delay
+      if {$excess <= $tolerance} break
+      if {$delay > $excess + $tolerance / 2} continue
+      lappend names [$cell getName]
+      set excess [expr {$excess - $delay}]
+      # A load of the cell, whose net is the one that stays
+      foreach iterm [[[$cell findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend removed_loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        }
+      }
+    }
+  }
+  # The global router stops on a pin that joins a net whose wire does not
+  # reach it, so both nets of each cell lose their wires first.
+  foreach name $names {
+    set cell [[ord::get_db_block] findInst $name]
+    foreach pin {A X} {
+      set wire [[[$cell findITerm $pin] getNet] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  # The cell's load moves to the cell's input net, and the cell is left
+  # unconnected. remove_buffers stops in the incremental route here
+  # (GRT-0703), and the router crashed on a cell destroyed after it had run in
+  # the session, so the finish stage removes the unconnected cells.
+  foreach name $names {
+    set cell [[ord::get_db_block] findInst $name]
+    set input [[$cell findITerm A] getNet]
+    set output [[$cell findITerm X] getNet]
+    set loads [lmap iterm [$output getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+    foreach iterm $loads {
+      $iterm disconnect
+    }
+    [$cell findITerm A] disconnect
+    [$cell findITerm X] disconnect
+    foreach iterm $loads {
+      $iterm connect $input
+    }
+  }
+  note "eco: $clock [llength $names] delay cells taken out"
+
+  # Pad the early leaves
+  set padded 0
+  dict for {net span} $spans {
+    set gap [expr {$target - [lindex $span 1]}]
+    set iterms [dict get $leaves $net]
+    while {$gap > $tolerance} {
+      # The first cell put in front of a leaf moves its loads to a new net.
+      set net [[[lindex $iterms 0] getNet] getName]
+      set driver [[[[ord::get_db_block] findNet $net] getFirstOutput] getInst]
+      if {![string match *clock_*balance_* [$driver getName]]} {
+        set step [dict get $estimate sky130_fd_sc_hd__clkbuf_2]
+      } else {
+        foreach {threshold cell} $delay_cells {
+          if {$gap > $threshold} break
+        }
+        set step [dict get $estimate $cell]
+      }
+      if {![pad_loads $net $iterms $gap]} break
+      incr padded
+      set gap [expr {$gap - $step}]
+    }
+  }
+  note "eco: $clock $padded cells put in on the early leaves"
+}
+
+# Upsize the leaf buffers whose sinks see a slow edge
+# Sign-off holds clock pins to 150 ps at the typical corner, about 0.25 ns at
+# ss on these leaves. A leaf buffer whose sinks see more than 0.2 ns at ss
+# goes up one size, ahead of the balance, which then times the new size.
+proc upsize_leaves {clock} {
+  set resized 0
+  dict for {net iterms} [sink_leaves $clock] {
+    set slew 0.0
+    foreach iterm $iterms {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    if {$slew <= 0.2} continue
+    set driver [[[ord::get_db_block] findNet $net] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(sky130_fd_sc_hd__clkbuf_)(\d+)$} $master -> stem size] || $size >= 16} {
+      note [format "eco: %s leaf %s at %.3f ns of slew, driven by %s, is left as it is" $clock $net $slew $master]
+      continue
+    }
+    set bigger [[ord::get_db] findMaster $stem[expr {$size >= 4 ? 2 * $size : 4}]]
+    $inst swapMaster $bigger
+    incr resized
+    note [format "eco: %s leaf %s at %.3f ns of slew, %s to %s" $clock $net $slew $master [$bigger getName]]
+  }
+  note "eco: $clock $resized leaf buffers upsized"
+}
+
+# Three rounds, each timed on the layout that the round before routed
+# The delay of a cell put in depends on its place and its new wires: on the
+# routed top the first round left the core clock's leaves 0.78 ns apart, all
+# of them later than its target. The later rounds can take out the cells that
+# the rounds before put in.
+for {set balance_round 1} {$balance_round <= 3} {incr balance_round} {
+  note "eco: balance round $balance_round"
+  global_route -start_incremental
+  set before [snapshot]
+  set removed_loads {}
+  foreach clock {core_clk ahb_hclk} {
+    if {$balance_round == 1} {
+      upsize_leaves $clock
+    }
+    eco_balance $clock
+  }
+  legalize
+  check_placement -verbose
+  set merged {}
+  foreach load $removed_loads {
+    lassign $load inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst ne "NULL"} {
+      dict set merged [[[$inst findITerm $pin_name] getNet] getName] 1
+    }
+  }
+  reroute $before balance_$balance_round [dict keys $merged]
+
+  # Extract the balanced layout
+  set stage eco_balanced_$balance_round
+  write_stage $stage
+  set extract_log $build/logs/eco_extract_$stage.log
+  if {[catch {exec env EXTRACT_STAGE=$stage openroad -exit -no_splash -threads [ord::thread_count] flow/separator/extract.tcl > $extract_log 2>@1} message]} {
+    error "eco: extraction of the balanced layout failed, see $extract_log: $message"
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/$stage.$corner.spef
+  }
+  report_clock_arrivals $stage
+}
+foreach clock {core_clk ahb_hclk} {
+  report_spans $clock balanced [leaf_spans [sink_leaves $clock]]
+}
+close $report
 set hold_before [expr {1e9 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
 use_mode shift
 set hold_shift [expr {1e9 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
 use_mode func
 puts [format "eco: hold before the repair %.3f ns (func), %.3f ns (shift) at the fast corner" $hold_before $hold_shift]
-if {min($hold_before, $hold_shift) < 0} {
-  global_route -start_incremental
-  set before [snapshot]
-  set hold_margin 0.05
-  repair_timing -hold -hold_margin $hold_margin -verbose
-  use_mode shift
-  repair_timing -hold -hold_margin $hold_margin -verbose
-  use_mode func
-  legalize
-  check_placement -verbose
-  reroute $before hold
+
+# Repair hold on the balanced layout
+set hold_margin 0.05
+global_route -start_incremental
+set before [snapshot]
+
+# Take out the hold buffers that setup cannot afford
+# The global route stage repairs hold against the tree as it then stood. Once
+# the leaves are balanced, some of its delay cells are no longer needed: on
+# the routed top a 1.2 ns delay cell behind the res_ready input kept 0.44 ns
+# of hold slack at ff while the paths through it missed setup by 0.84 ns at
+# ss. Each such cell on a path that misses setup goes when the hold slack
+# through it, less its own delay at ff, keeps the hold margin; one a path a
+# round, since cells in series share the slack. The hold repair below puts
+# back what is needed. The cells are left unconnected for the finish stage.
+proc path_points {end} {
+  set points {}
+  foreach point [get_property $end points] {
+    lappend points [list [get_full_name [get_property $point pin]] [get_property $point arrival]]
+  }
+  return $points
 }
+set taken_out 0
+set hold_loads {}
+for {set round 1} {$round <= 5} {incr round} {
+  set removed_this_round 0
+  # Every path end is read before the next search, which frees it.
+  set failing {}
+  foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    set names {}
+    foreach point [path_points $end] {
+      if {[regexp {^(hold\d+)/X$} [lindex $point 0] -> name]} {
+        lappend names $name
+      }
+    }
+    lappend failing [list [get_property $end slack] $names]
+  }
+  foreach path $failing {
+    lassign $path setup_slack names
+    foreach name $names {
+      set cell [$block findInst $name]
+      if {$cell eq "NULL" || [[$cell findITerm A] getNet] eq "NULL"} continue
+      set hold_end [lindex [find_timing_paths -through [get_pins $name/X] -path_delay min -scenes fast] 0]
+      if {$hold_end eq ""} continue
+      set hold_slack [get_property $hold_end slack]
+      set delay ""
+      set input_arrival ""
+      foreach hold_point [path_points $hold_end] {
+        lassign $hold_point hold_pin hold_arrival
+        if {$hold_pin eq "$name/A"} {
+          set input_arrival $hold_arrival
+        } elseif {$hold_pin eq "$name/X" && $input_arrival ne ""} {
+          set delay [expr {$hold_arrival - $input_arrival}]
+        }
+      }
+      if {$delay eq "" || $hold_slack - $delay < $hold_margin} continue
+      set input [[$cell findITerm A] getNet]
+      set output [[$cell findITerm X] getNet]
+      foreach net [list $input $output] {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      set loads [lmap iterm [$output getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+      foreach iterm $loads {
+        $iterm disconnect
+        lappend hold_loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      }
+      [$cell findITerm A] disconnect
+      [$cell findITerm X] disconnect
+      foreach iterm $loads {
+        $iterm connect $input
+      }
+      puts [format "eco: %s out, %.3f ns at ff with %.3f ns of hold slack through it, on a path %.3f ns short of setup" \
+        $name $delay $hold_slack $setup_slack]
+      incr taken_out
+      incr removed_this_round
+      break
+    }
+  }
+  if {$removed_this_round == 0} break
+}
+puts "eco: $taken_out hold buffers taken out"
+set merged {}
+foreach load $hold_loads {
+  lassign $load inst_name pin_name
+  set inst [$block findInst $inst_name]
+  if {$inst ne "NULL"} {
+    dict set merged [[[$inst findITerm $pin_name] getNet] getName] 1
+  }
+}
+
+# Repair hold
+# Setup is held by repair_timing's own check while it adds the buffers.
+repair_timing -hold -hold_margin $hold_margin -verbose
+use_mode shift
+repair_timing -hold -hold_margin $hold_margin -verbose
+use_mode func
+legalize
+check_placement -verbose
+reroute $before repair [dict keys $merged]
+
+write_stage eco_antennas
 
 # Repair the antennas left over
 # These are the few nets that the routing stage left over their ratio and any
 # that the new routes made. A net into an SRAM's met4 address pin stayed 2%
 # over after four rounds at 30%. The repair takes every net within its margin,
-# which at 50% was 542 nets, so it runs without one and reaches only the nets
-# that break the rule.
+# which at 50% was 542 nets, so it runs without a margin and reaches only the
+# nets that break the rule.
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   puts "Antenna repair round $round"
   repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 0
   detailed_route -verbose 1 -output_drc $build/reports/eco_drc_$round.rpt
+}
+
+# Put a diode beside each gate that still breaks the rule
+# After the repairs of this stage, three more rounds at a margin of 10% left
+# the same two nets 11% and 15% over their met1 ratio, with the wiring at
+# their gates unchanged: the repair's diodes went elsewhere on those nets.
+# A diode placed beside the gate pin that the check names, and joined to its
+# net, raises the ratio that the rule allows at that gate.
+# The report lists every pin of a violating net, and marks the layers that
+# break the rule at a pin with VIOLATED.
+proc violations {path} {
+  set stream [open $path]
+  set found {}
+  set net ""
+  set pin ""
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^  Pin: +(\S+) } $line -> pin]} {
+    } elseif {[string match *VIOLATED* $line] && $pin ne ""} {
+      if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name]} {
+        error "eco: cannot read the pin $pin in $path"
+      }
+      lappend found [list $net $inst_name $pin_name]
+      set pin ""
+    }
+  }
+  close $stream
+  if {![llength $found]} {
+    error "eco: no violating pin read from $path"
+  }
+  return $found
+}
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+for {set round 1} {$round <= 3} {incr round} {
+  set path $build/reports/eco_antennas_$round.txt
+  if {[check_antennas -report_file $path] == 0} break
+  # Every placed cell is held, so that only the new diodes move, and the
+  # nets keep their wires: routed again from the start, they broke the rule
+  # elsewhere.
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  foreach entry [violations $path] {
+    lassign $entry net_name inst_name pin_name
+    set net [$block findNet $net_name]
+    set inst [$block findInst $inst_name]
+    if {$net eq "NULL" || $inst eq "NULL"} {
+      error "eco: antenna report names $net_name and $inst_name, which are not in the design"
+    }
+    set pin [$inst findITerm $pin_name]
+    if {$pin eq "NULL"} {
+      error "eco: antenna report names $inst_name/$pin_name, which is not in the design"
+    }
+    set box [$pin getBBox]
+    set name eco_antenna_${round}_[llength [$block getInsts]]
+    set diode [odb::dbInst_create $block $diode_master $name]
+    $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm DIODE] connect $net
+    puts "eco: diode $name beside $inst_name/$pin_name on $net_name"
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  detailed_route -verbose 1 -output_drc $build/reports/eco_antenna_drc_$round.rpt
 }
 set antennas [check_antennas -report_file $build/reports/eco_antennas.txt]
 if {$antennas > $antennas_before} {
