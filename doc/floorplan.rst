@@ -170,6 +170,8 @@ met5   straps, east to west      1.6     27.2      to met4, to each SRAM's met4 
 
 The met5 straps run to the west and east die edges, where the chip's rings feed them, and each ends in a pin there. There are 73 straps for each net. A strap carries its share of the current from both ends, so for a load spread evenly along it the worst drop, at the middle, is I x R / 8. With 53 ohm for a strap across the die, the straps of one net drop 0.091 ohm times the block's current. The top's 2% of 1.8 V (36 mV) is reached on met5 alone at about 390 mA, while the eight SRAMs at 6 mW each draw about 27 mA. The logic's current and the drop on met4, met1 and the vias come on top, and the sign-off run measures the whole.
 
+A core met4 strap that runs in the column of an SRAM pin on the macro's top or bottom edge starts a few um beyond the pin and narrows the pin's way out on met4. While the grid is built, each of the 848 pins on those edges holds a met4 obstruction 2 um wider than the pin and 20 um deep beyond the macro's edge, about three gcells, so that every strap in a pin's column ends beyond it. The obstructions are removed once the grid stands, and the stage fails if any strap shape enters a pin's clearance (``flow/separator/power.tcl``). This was made for two ``dout1`` pins of slot 1's south macro, which the global router left by detours that the repair then buffered with chains of repeaters. With the straps clear, ``dout1[26]`` routes directly, but ``dout1[15]`` still runs along the macro's top edge to its west end and back to its register 7 um away: the router takes the gcells that the macro's edge cuts as nearly closed to vertical wires (see the macro rows above), so a pin whose gcell above is full leaves along the edge.
+
 ``pdngen`` reports about 100 places where a met5 strap overlaps the end of an SRAM ring or a met1 rail meets a strap cut at a macro too narrowly for a via (PDN-0110). Each of those rails and rings is joined at other crossings, and ``check_power_grid`` finds both nets connected.
 
 Clocks and constraints
@@ -251,7 +253,7 @@ Clock tree
 
 The tree is built in two stages, ``flow/separator/cts.tcl`` (``tree.odb``) and ``flow/separator/balance.tcl`` (``cts.odb``), to the structure that the specification's clock tree section sets. Each finds its objects by query: the engine gates through the engines' clock pins, the port gates through the SRAMs' clock pins, the datapath gates by their RTL instance name, and every other gate by its cell.
 
-The tree stage takes both engine gates off ``core_clk`` and builds the tree for the top's own sinks with the tree builder, with level balancing and without its insertion delay model, which made the latest sinks 2 ns later. It then hangs the engine gates beside the root buffer and moves the two datapath gates from their leaves to the root net, where they stay beside their registers. The tree builder hangs gates that lie up to 1.4 mm apart on one leaf buffer, which gave 1.6 ns of slew at their clock pins, so every leaf that drives clock pins over more than 150 um, or more than 16 of them, is split into groups within those bounds, each behind a clock buffer at its centre. Repeaters on the long wires to those buffers were tried as well and made the latest sinks later still, so they were left out. ``repair_clock_nets`` buffers the trunk from the port.
+The tree stage takes both engine gates off ``core_clk`` and builds the tree for the top's own sinks with the tree builder, with level balancing and without its insertion delay model, which made the latest sinks 2 ns later. It then hangs the engine gates beside the root buffer and moves the two datapath gates from their leaves to the root net, where they stay beside their registers. The tree builder hangs gates that lie up to 1.4 mm apart on one leaf buffer, which gave 1.6 ns of slew at their clock pins, so every leaf that drives clock pins over more than 150 um, or more than 16 of them, is split into groups within those bounds, each behind a clock buffer at its centre. Repeaters on the long wires to those buffers were tried as well and made the latest sinks later still, so they were left out at this stage; the routing repair stage buffers the legs that still break the slew limit once routed. The trunk from the ``core_clk`` pin at the south edge to the root buffer near the centre, about 1 mm, is split into legs of about 250 um by four ``clkbuf_16`` placed along its path up the south centre channel, the first 20 um inside the pin, so that the port drives one buffer. Left to the tree builder, the trunk was unbuffered, loaded the port with 543 fF and gave the root buffer 2.59 ns of slew at ss once routed. ``repair_clock_nets`` then buffers the other wires over its length limit.
 
 The SRAM port gates are placed in the floorplan, in the register strip of their port beside the macro's clock pin. Placed by the global placer, three of them stood 400 to 700 um from their pin and gave up to 2.8 ns of slew at ``clk0``.
 
@@ -264,7 +266,14 @@ Routing
 
 Global routing uses the engine's layer adjustments, after the clock nets' non-default rules are taken off. Where the router meets congestion it drops those rules one net at a time with a full round of congestion iterations after each. The rows that stop short of every SRAM edge (see the macro rows above) are what keeps the global route free of overflow. After each repair the design is routed again from the start, because the incremental route after the first repair ran its maze router for over half an hour without finishing. ``repair_design`` takes a slew margin of 30% and a capacitance margin of 20%, which leaves room for the antenna diodes, and detailed routing repairs antennas in up to four rounds with a ratio margin of 30%. A margin of 50% put in 7,700 diodes, up to 86 on one net, which broke the slew limit.
 
-The routing repair stage (``eco.tcl``) moves any cell that still abuts an engine after routing and routes its nets again. It then extracts the routed layout in an OpenROAD session of its own (``flow/separator/extract.tcl``), because extraction drops the router's patches from the block and a later detailed route stops on them (DRT-1010), reads the parasitics back, repairs hold in both modes with a margin of 0.05 ns, and routes the nets of every added, moved or resized cell again. It then repairs every antenna net left over without a ratio margin, so that only the nets that break the rule take diodes.
+The routing repair stage (``eco.tcl``) moves any cell that still abuts an engine after routing and routes its nets again. It then works in four steps, each followed by an incremental route of the nets whose cells were added, moved or resized:
+
+- Slew and capacitance. The global route stage repairs on its first routes and then routes again from the start, and some nets come out several times longer than their pins need: ``read_data[163]`` ran 2.5 mm for 386 um between its pins. The resizer ignores extracted parasitics at this point (EST-0027), so the nets are estimated from the routes that the incremental route loads, and ``repair_design`` mends the signal nets. Every clock net still over 0.6 ns of slew at ss gets a ``clkbuf_16``, half way along a leg with one load, or in front of the half of its loads that lie farthest from the driver.
+- Clock balance on the extracted layout, in three rounds, each extracted in an OpenROAD session of its own (``flow/separator/extract.tcl``), because extraction drops the router's patches from the block and a later detailed route stops on them (DRT-1010). In the first round every leaf buffer whose sinks see more than 0.2 ns of slew at ss goes up one size. The target is the latest arrival that the leaves can reach with the delay cells in front of their leaf buffer taken out; such a cell comes out of a leaf that lies past the target by at least its delay, and the early leaves get delay cells (``clkdlybuf4s50_1``, ``clkdlybuf4s25_1`` or ``clkbuf_2``, by the gap), each kind's delay read from the layout as the median of its kind.
+- Hold. A hold buffer of the global route stage on a path that misses setup comes out when the hold slack through it at ff, less its own delay, keeps the 0.05 ns margin; then hold is repaired in both modes with that margin.
+- Antennas. Every net left over is repaired without a ratio margin for up to three rounds, so that only the nets that break the rule take diodes, and a gate that still breaks it gets a diode placed beside it and joined to its net.
+
+The cells that the stage takes out are left unconnected, because the router crashed on a cell destroyed in its session (a segmentation fault in pin access), and the finish stage removes them; it stops on any other cell with no signal pin connected.
 
 Results after routing
 ~~~~~~~~~~~~~~~~~~~~~

@@ -71,13 +71,13 @@ Clocks and resets
 ==================  ==========================  ==========================
 Sinks               ss_100C_1v60                ff_n40C_1v95
 ==================  ==========================  ==========================
-top registers       7.55 to 8.70 ns             2.62 to 3.07 ns
-engine registers    7.96 to 8.67 ns             2.74 to 2.99 ns
-SRAM clock pins     7.57 to 7.94 ns             2.61 to 2.76 ns
-``ahb_hclk`` sinks  3.26 to 3.64 ns             1.15 to 1.27 ns
+top registers       7.43 to 7.69 ns             2.72 to 2.86 ns
+engine registers    7.46 to 7.99 ns             2.71 to 2.97 ns
+SRAM clock pins     7.42 to 7.61 ns             2.68 to 2.82 ns
+``ahb_hclk`` sinks  3.69 to 3.95 ns             1.27 to 1.42 ns
 ==================  ==========================  ==========================
 
-The mean arrival of ``core_clk`` at the registers that face the ports, which the port budgets count from, is 7.92 ns at ss_100C_1v60, 4.33 ns at tt_025C_1v80 and 2.77 ns at ff_n40C_1v95, and that of ``ahb_hclk`` 3.43, 1.86 and 1.21 ns (sign-off's clock figures).
+The mean arrival of ``core_clk`` at the registers that face the ports, which the port budgets count from, is 7.56 ns at ss_100C_1v60, 4.21 ns at tt_025C_1v80 and 2.78 ns at ff_n40C_1v95, and that of ``ahb_hclk`` 3.76, 2.04 and 1.32 ns (sign-off's clock figures, run recorded in ``runs/separator_closure.rst``).
 
 ``core_rst_n`` can be asserted at any time and must stay low for at least 200 ns. ``ahb_hresetn`` is the AHB system reset, which your bus must release on an ``ahb_hclk`` edge, and it must stay low for at least 8 cycles of ``ahb_hclk``. Hold ``scan_en`` and ``test_mode`` low in functional mode. ``test_mode`` holds both resets released inside the block.
 
@@ -89,7 +89,7 @@ The block has 13 chains, each on one clock. Chains 0 to 3 run through ``u_engine
 Power
 -----
 
-On the workload run of the top testbench, replayed into the final netlists at tt_025C_1v80 with typical parasitics (``make power-ratio``), the standard cells draw 51.26 mW at full load (both engines iterating while capture streams) and 4.85 mW idle (no segment held), 9.45% of full load. The eight SRAMs draw 6.77 mW and 0.14 mW beside them, from the typical view, which charges each clock transition the same energy whatever the access. Sign-off's own power figure for the whole workload run is 91.64 mW, which counts each engine at the 16.57 mW of its own run.
+On the workload run of the top testbench, replayed into the final netlists at tt_025C_1v80 with typical parasitics (``make power-ratio``), the standard cells draw 52.07 mW at full load (both engines iterating while capture streams) and 5.42 mW idle (no segment held), 10.41% of full load. The eight SRAMs draw 6.77 mW and 0.14 mW beside them, from the typical view, which charges each clock transition the same energy whatever the access. Sign-off's own power figure for the whole workload run is 92.35 mW, which counts each engine at the 16.57 mW of its own run.
 
 Payload processor
 -----------------

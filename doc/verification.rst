@@ -308,19 +308,19 @@ Faults
 
 ``make gate-faults`` writes broken copies of the inputs under ``build/gate/faults/`` and expects each check to fail on them with its own verdict line. It was seen to catch all nine, on the final engine netlist and on a netlist written from the placed top.
 
-=================  =============================================================  ====================
-Fault              Broken input                                                   Failing check
-=================  =============================================================  ====================
-``short_chain``    engine chain 2 listed one flip-flop short                      scan-shift-engine
-``cut_link``       one ``SCD`` of engine chain 1 tied low                         scan-shift-engine
-``swap_flops``     two flip-flops of engine chain 3 swapped in the netlist        scan-shift-engine
-``engine_x``       ``out_valid`` driven to X                                      four-state-engine
-``top_cut_link``   one ``SCD`` of chain 12 tied low                               scan-shift
-``top_swap_flops`` two flip-flops of chain 12 swapped in the netlist              scan-shift
-``separator_x``    ``smp_ready`` driven to X                                      four-state
-``wrong_id``       the ID in the interface document off by one bit                four-state
-``wrong_record``   record word 5 expected off by one bit                          four-state
-=================  =============================================================  ====================
+==================  =============================================================  ====================
+Fault               Broken input                                                   Failing check
+==================  =============================================================  ====================
+``short_chain``     engine chain 2 listed one flip-flop short                      scan-shift-engine
+``cut_link``        one ``SCD`` of engine chain 1 tied low                         scan-shift-engine
+``swap_flops``      two flip-flops of engine chain 3 swapped in the netlist        scan-shift-engine
+``engine_x``        ``out_valid`` driven to X                                      four-state-engine
+``top_cut_link``    one ``SCD`` of chain 12 tied low                               scan-shift
+``top_swap_flops``  two flip-flops of chain 12 swapped in the netlist              scan-shift
+``separator_x``     ``smp_ready`` driven to X                                      four-state
+``wrong_id``        the ID in the interface document off by one bit                four-state
+``wrong_record``    record word 5 expected off by one bit                          four-state
+==================  =============================================================  ====================
 
 In the swapped-flip-flop faults the chain still shifts its length, so no ``scan_out`` bit is wrong. The bench fails on the flip-flop states (22 wrong in engine chain 3, 12 in chain 12).
 
@@ -343,29 +343,37 @@ full load      17.76 mW    13.51 mW       19.99 mW    51.26 mW         6.77 mW
 idle           0.43 mW     0.29 mW        4.12 mW     4.85 mW          0.14 mW
 =============  ==========  =============  ==========  ===============  ==============
 
-On the final netlists with their typical parasitics, idle is 9.45% of full load, and 8.60% with the SRAMs counted. All 104 clock gates are closed in the idle window, and the idle figure is mostly the top's clock tree down to the gates, with its delay cells, and the flip-flops that no gate stops. Every pin takes its activity from the dump or from the clock that reaches it, and all 984 SRAM pins do. The run still fails, because it finds 254 of the 256 read registers: ``dout1[15]`` and ``dout1[26]`` of slot 1's south macro reach theirs through chains of repeaters (the run record gives the cause), and the check expects at most one buffer. The windows are whole nanoseconds, and registers without a reset are unknown in the dump until first loaded, which OpenSTA counts as half a transition.
+On the final netlists with their typical parasitics, idle is 10.41% of full load (5.42 against 52.07 mW), and 9.45% with the SRAMs counted. All 104 clock gates are closed in the idle window, and the idle figure is mostly the top's clock tree down to the gates, with its delay cells, and the flip-flops that no gate stops; the routed balance put about 580 more delay cells into that tree, and the idle figure rose from 4.85 mW, which the run does not split by cell kind. Every pin takes its activity from the dump or from the clock that reaches it, and all 984 SRAM pins do. The run still fails, because it finds 255 of the 256 read registers: ``dout1[15]`` of slot 1's south macro reaches its register through a chain of eight repeaters (the run record gives the cause), and the check expects at most one buffer. On the netlists before, ``dout1[26]`` of the same macro did too, and the run found 254. The windows are whole nanoseconds, and registers without a reset are unknown in the dump until first loaded, which OpenSTA counts as half a transition.
 
 Project checks
 --------------
 
 Each check that the project writes was seen to fail once on a bad input. The table says how. The gate-level faults are in their own table above.
 
-==================================  ===============================================================================
-Check                               Seen to fail on
-==================================  ===============================================================================
-``scripts/utilization.py --limits`` the outline goal lowered to 5,800,000 um2 (die of 5,819,934 um2 over the goal)
-``make check-floorplan``            the same goal (die area), and in earlier sessions a stand-in netlist
-``make check-macros-withdrawn``     passes only when the release check fails on a copy of the final netlist whose
-                                    slot 0 keeps the withdrawn 1024x32 shape, which it does
-``make sram-margin``                ``MARGIN_REQUIRED=0.5``, on ``addr0`` (+0.378 ns) and ``din0`` (+0.395 ns) at
-                                    ss_100C_1v60
-``make views-readback``             the engine's slow view with one input's setup raised by 0.5 ns, a view with one
-                                    output arc removed, a missing view, an abstract without antenna areas, a
-                                    two-second time-out, and a damaged figures line
-``scripts/memory_map.py``           a copy of the placed DEF with one SRAM removed
-``flow/handoff/gate_area.py``       an abstract whose inputs already carry gate areas
-``make power-ratio``                dumps without the SRAM scopes or the read registers' scopes, and the final
-                                    netlist itself (254 of 256 read-register inputs, see below)
-``make flat-timing``,               the final netlists themselves (see the run record)
-``make flat-skew``
-==================================  ===============================================================================
+========================================  ===============================================================================
+Check                                     Seen to fail on
+========================================  ===============================================================================
+``scripts/utilization.py --limits``       the outline goal lowered to 5,800,000 um2 (die of 5,819,934 um2 over the goal)
+``make check-floorplan``                  the same goal (die area), and in earlier sessions a stand-in netlist
+``make check-macros-withdrawn``           passes only when the release check fails on a copy of the final netlist whose
+                                          slot 0 keeps the withdrawn 1024x32 shape, which it does
+``make sram-margin``                      ``MARGIN_REQUIRED=0.5``, on ``addr0`` (+0.378 ns) and ``din0`` (+0.395 ns) at
+                                          ss_100C_1v60
+``make views-readback``                   the engine's slow view with one input's setup raised by 0.5 ns, a view with one
+                                          output arc removed, a missing view, an abstract without antenna areas, a two-
+                                          second time-out, and a damaged figures line
+``scripts/memory_map.py``                 a copy of the placed DEF with one SRAM removed
+``flow/handoff/gate_area.py``             an abstract whose inputs already carry gate areas
+``make power-ratio``                      dumps without the SRAM scopes or the read registers' scopes, and the final
+                                          netlists themselves (254 and then 255 of 256 read-register inputs, see below)
+``make flat-timing``, ``make flat-skew``  the final netlists of commit 4282c49 (setup -0.100 ns; skew 1.148 ns at ss), in
+                                          the clean rebuild of ``runs/release.rst``
+power grid stage, pin clearance           a copy of ``flow/separator/power.tcl`` that builds the grid before the
+                                          obstructions: 246 met4 strap shapes inside an SRAM pin's clearance
+tree stage, trunk legs                    a copy of ``flow/separator/cts.tcl`` with three trunk buffers: legs of 337 um,
+                                          over 260 um
+repair stage, antenna report              an antenna report with a net and a pin but no ``VIOLATED`` line: no violating
+                                          pin read
+finish stage, unconnected cells           a copy of the repair stage's database with every signal pin of one ordinary
+                                          buffer (``place6506``) disconnected
+========================================  ===============================================================================

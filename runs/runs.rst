@@ -24,6 +24,8 @@ floorplan at 45%          separator  placement        +1.515     0       \-     
 balanced tree             separator  clock tree       +0.113     0       +0.100    \-         \-     \-          ``separator_closure.rst``
 hold by ECO               separator  sign-off         +0.233     0       +0.036    0          0      182,046     ``separator_closure.rst``
 antenna margins           separator  sign-off         +0.248     0       +0.042    0          0      174,816     ``separator_closure.rst``
+clean rebuild of 4282c49  both       sign-off         +0.248     0       +0.042    0          0      174,816     ``release.rst``
+routed balance            separator  sign-off         +0.214     0       +0.038    0          0      181,353     ``separator_closure.rst``
 ========================  =========  ===============  =========  ======  ========  =========  =====  ==========  ===========================
 
 The model's own evaluation runs are in ``model_sync_search.rst``.

@@ -158,9 +158,82 @@ The first whole run on this database failed only because the pending list still 
 
    SIGNOFF OPEN separator (not signed off): 28 passed; open: clocks, electrical; not applicable: frozen, rebuilt, faults, record
 
-SRAM input margins on the last database, beyond the 0.092 ns window: ``addr0`` +0.376 and +0.087 ns, ``addr1`` +1.445 and +0.379 ns, ``din0`` +0.395 and +0.094 ns, ``csb0`` +0.672 and +0.144 ns, ``csb1`` +1.874 and +0.562 ns at ss_100C_1v60 and ff_n40C_1v95. The half-cycle read stage keeps +4.43 ns at ss, on the ``dout1[15]`` path.
+SRAM input margins on that database, beyond the 0.092 ns window: ``addr0`` +0.376 and +0.087 ns, ``addr1`` +1.445 and +0.379 ns, ``din0`` +0.395 and +0.094 ns, ``csb0`` +0.672 and +0.144 ns, ``csb1`` +1.874 and +0.562 ns at ss_100C_1v60 and ff_n40C_1v95. The half-cycle read stage keeps +4.43 ns at ss, on the ``dout1[15]`` path.
+
+Trunk, pin clearance and the routed balance
+-------------------------------------------
+
+The next run started again from the power grid, with three changes, and its repair stage was rebuilt in steps on the routed database until it ran through. Timing rests on the SRAM's typical-only view, so the figures are estimates.
+
+- Power grid: each of the 848 SRAM pins on a macro's top or bottom edge holds a met4 obstruction 2 um wider than the pin and 20 um deep while the grid is built, so that no core strap starts in a pin's column just beyond it (``flow/separator/power.tcl``).
+- Tree stage: four ``clkbuf_16`` split the 1 mm trunk from the ``core_clk`` pin to the root buffer into legs of 253 um, at (1452.5, 20.2), (1452.5, 273.1), (1452.5, 526.0) and (1452.5, 778.8) um, up the south centre channel (``flow/separator/cts.tcl``).
+- Repair stage: the slew repair on the loaded routes, the clock buffers on the nets still over 0.6 ns, the balance on the extracted layout in three rounds, and the removal of hold buffers that setup cannot afford (``flow/separator/eco.tcl``; the floorplan document, routing).
+
+The balance stage left the core clock 0.32 ns apart on placement parasitics (7.008 to 7.327 ns at ss, 950 delay cells in all). The global route stage read -1.089 ns of setup: every path that missed ran from ``res_ready``, behind a 1.2 ns hold buffer that the stage's hold repair had put in, into the formatter's clock gate ``_4932_`` and the slot manager's state. Extracted after routing, with the trunk in, the core clock's leaves spread 0.825 ns (6.475 to 7.299 ns), against 1.18 ns in the run before.
+
+The repair stage's steps, as run on that routed database:
+
+=====================================================  ====================================================================
+Step                                                   What it did
+=====================================================  ====================================================================
+slew and capacitance on the loaded routes              564 pins over the slew limit and 8 over capacitance; 42 and 5 nets
+                                                       repaired with 47 buffers and 28 resized cells
+clock nets over 0.6 ns                                 5 ``clkbuf_16``: one on an ``ahb_hclk`` leaf (1.48 ns), three on
+                                                       core clock nets (0.75 to 0.94 ns), one on an engine gate's leg
+balance round 1                                        16 leaf buffers upsized; leaves 6.048 to 8.210 ns; target 7.904 ns,
+                                                       1 cell out, 517 in (and 1 out, 24 in on ``ahb_hclk``)
+balance round 2                                        7.755 to 8.159 ns; 9 out, 26 in
+balance round 3                                        7.815 to 8.089 ns; 7 in; left at 7.829 to 8.089 ns (0.260 ns), and
+                                                       ``ahb_hclk`` at 3.877 to 4.163 ns
+hold                                                   ``hold11697`` out (0.345 ns at ff with 0.465 ns of hold slack through
+                                                       it, on a path 1.017 ns short of setup); 38 hold buffers in
+antennas                                               28 and 7 nets, then none
+=====================================================  ====================================================================
+
+The steps were found one by one. The first balance took the leaves out of the order that it meant to: two ``clkbuf_1`` put in front of leaf buffers in the crowded write strips, legalized away from them, made a leaf 0.95 ns later where the median promised 0.35 ns, so the smallest step is now a ``clkbuf_2`` and the balance runs three rounds, each timed on the layout that the round before routed. ``remove_buffers`` stopped in the incremental route (GRT-0703), and destroying a cell after the router had run in the session crashed the router's pin access, so the stage leaves the cells it takes out unconnected and the finish stage removes them. ``repair_timing -setup`` crashed on the extracted parasitics, which led to taking out the hold buffers instead. The resizer reads no extracted parasitics here (EST-0027): a ``repair_design`` on them found 41 violations where sign-off found 223 pins, and on the loaded routes it found 564. Diodes put beside the gates that still broke the antenna rule, with their nets routed again from the start, moved the violations to other nets; placed with every other cell held and the nets' wires kept, they were not needed in the last run, whose rounds left no antenna net.
+
+Two runs of the repair stage from the same routed database at 8 threads differed by 1 ps in the first round's measurements, and their results by up to 0.05 ns of leaf arrival and by one antenna net after three rounds, so the stage does not repeat exactly.
+
+==========================================  =================  ==============================
+Figure                                      antenna margins    this run
+==========================================  =================  ==============================
+cells after routing, with diodes            18,084             18,972
+setup, ss_100C_1v60 (flow's figure)         +0.243 ns          +0.216 ns
+hold, ff_n40C_1v95 (flow's figure)          +0.048 ns          +0.039 ns
+setup and hold at sign-off                  +0.248, +0.042 ns  +0.214, +0.038 ns
+flat setup and hold (``make flat-timing``)  -0.100, +0.048 ns  +0.041, +0.039 ns
+flat skew, ss and ff (``make flat-skew``)   1.148, 0.462 ns    0.565, 0.288 ns
+core_clk port registers around their mean   0.726 ns           0.117 ns
+clock-pin slew at tt_025C_1v80              162.8 ps, 13 pins  none over 150 ps
+slew violations at ss_100C_1v60             392                87
+capacitance violations                      2                  0
+read registers in ``make power-ratio``      254 of 256         255 of 256
+power ratio, idle against full load         9.45%              10.41% (5.42 against 52.07 mW)
+half-cycle read stage at ss (estimate)      +4.43 ns           +2.84 ns
+==========================================  =================  ==============================
+
+``signoff run signoff/separator.toml -j 8 --record`` on this database gave SIGNOFF OPEN, with 29 checks passed (clocks among them, setup +0.214 ns, hold +0.038 ns, antenna, drc, lvs, a drop of 0.29%) and electrical open. ``make flat-timing``, ``make flat-skew``, ``make sram-margin`` and ``make check-macros-final`` passed; ``make power-ratio`` failed only on its read-register count.
+
+.. code-block:: text
+
+   OPEN  electrical   fail slew/func/ss_100C_1v60: 87 pins over; worst clock_bound_49532/A 1.598 ns (at most 0.75)
+                      fail slew/func/tt_025C_1v80: 3 pins over; worst clock_bound_49532/A 1.113 ns
+                      fail slew/func/ff_n40C_1v95: 2 pins over; worst clock_bound_49532/A 0.787 ns
+   PASS  clocks       port_skew/func/ss_100C_1v60/core_clk: 0.1165 ns (at most 0.5); 0 of 123 port registers over
+   SIGNOFF OPEN separator (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, faults, record
+
+SRAM input margins beyond the 0.092 ns window at ff_n40C_1v95: ``addr0`` +0.067 ns, ``din0`` +0.053 ns, ``csb0`` +0.152 ns, ``addr1`` +0.304 ns and ``csb1`` +0.422 ns. The half-cycle read stage keeps +2.84 ns at ss against the 2 ns that the specification asks for, on the ``dout1[15]`` path of slot 1's south macro, whose net still detours (see below); it kept +4.43 ns in the run before.
 
 What remains
 ------------
+
+The clock tree now meets every clock check and the flat skew at both corners, and flat timing passes. Three items stay in ``signoff/pending``.
+
+- Electrical: 87 pins over the slew limit at ss, against 392 in the run before and 569 in the one before that (three runs at three causes: diode margins, then the trunk, then the repair on the loaded routes). Most lie on clock legs that the repair stage buffers once each: a net over 0.6 ns gets one ``clkbuf_16``, and a leg such as the one into ``clock_bound_49532`` (an ``ahb_hclk`` group buffer) stays at 1.6 ns with eleven diodes on it. The next step is to repeat the clock step until no clock net is over the limit, with a buffer each 300 um along a leg, ahead of the balance, which evens out the delay they add. About ten signal nets into and inside the replay crossbar, at 0.83 to 1.14 ns, were not traced.
+- Power ratio: 255 of 256 read registers. ``dout1[15]`` of slot 1's south macro still runs to the macro's west end and back to its register 7 um away, through eight repeaters. The straps were not its cause: the global router takes the gcells that the macro's top edge cuts as nearly closed to vertical wires, and this pin's gcell above is full. A blockage that keeps the repair's buffers out of the read strips' first rows, or a lower met4 adjustment over the read edges, was not tried.
+- Views: outputs 1 to 3.5% late in the Liberty views. On the read path of ``ahb_hrdata[0]`` the routed block sees 0.040 pF on the output buffer, a ``clkdlybuf4s15_1``, while the view gives the output pin a capacitance of 0.0247 pF, the net inside the block, which the reader adds to the external load; with that capacitance set to zero in a copy of the view, the output came out 2% early instead. The view lumps a net that the block sees as distributed, which matters most behind weak output drivers. Strong output buffers at the pins were not tried.
+
+State before the last run
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Three attempts at the flat core-domain skew are recorded above: the tree builder alone (2.50 ns at ss in the first full pass), the designed tree with its balance on placement parasitics (1.15 ns), and a balance on routed parasitics (not routed, setup -1.21 ns). The cause that stands is the same for the skew, the port-register spread and most of the slew: the balance is made on placement parasitics, and the branches that detour around the SRAMs come out longer once routed. The next step is a tree whose long branches to the write strips run in the channels by construction, with their lengths matched, and a trunk buffered with clock buffers that the balance stage follows. The power grid's met4 straps over the south row's ``dout1`` pins are the cause of the two long read nets and of the power run's read-register count. Neither was run.

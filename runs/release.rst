@@ -1,0 +1,27 @@
+Clean rebuilds
+==============
+
+Each run here is ``make signoff`` in a fresh clone of ``main``, with ``build/`` a link to an empty folder under ``/var/cache``, on this machine (15 cores, 47 GB), with the back end at its fixed 8 threads and ``signoff run`` at ``-j 8``. The duration is the wall time that ``/usr/bin/time -v`` gave for the whole target.
+
+Commit 4282c49
+--------------
+
+The last routed top of the closure record before the trunk and the routed balance (``separator_closure.rst``, antenna margins). It took 1 h 30 min (1:29:45), with a peak of 6.2 GB. The separator's stages took 54 s (tree), 142 s (balance), 832 s (global route), 503 s (detailed route), 369 s (repair) and 47 s (finish).
+
+==========================  =================================================================================
+Step                        Result
+==========================  =================================================================================
+``signoff-engine``          SIGNOFF PASS, 28 passed; not applicable: frozen, macros, rebuilt, levels, goals,
+                            faults
+``signoff-separator``       SIGNOFF OPEN, 29 passed; open: clocks, electrical; not applicable: frozen,
+                            rebuilt, faults
+``check-macros-final``      PASS
+``scan-shift``              PASS: 13 chains, 6,562 flip-flops, 142,488 ``scan_out`` bits and 137,802
+                            flip-flop states compared, 0 wrong
+``four-state``              PASS in all three power-up orders
+``power-ratio``             FAIL: 254 of 256 read registers found; ratio 9.45% (4.85 mW idle against 51.26 mW)
+``flat-timing``             FAIL: func setup -0.100 ns, func hold +0.048 ns
+``flat-skew``               FAIL: 1.148 ns at ss_100C_1v60, 0.462 ns at ff_n40C_1v95
+==========================  =================================================================================
+
+Every figure equals the one that the incremental build of the same commit gave, and the sign-off's record check passed against ``runs/signoff.csv``, so the flow rebuilt that commit exactly from its committed files.

@@ -4,7 +4,7 @@ The burst separator is a block of the receiver of a small-satellite 406 MHz sear
 
 ![Separator after routing](runs/separator_layout.png)
 
-The block is not signed off. The engine is signed off at its own level (SIGNOFF PASS). The top is routed to GDS at its frozen outline (45% over the whole design, a die of 5,819,934 um2 against the 5,825,000 um2 goal) and its last whole `signoff run` gave SIGNOFF OPEN: 28 checks pass, among them setup, hold, antenna, DRC, LVS, drop, goals, gate simulation, coverage and mutants, and electrical and clocks stay open in `signoff/pending`. The open items come from the top's clock tree after routing: an unbuffered 1 mm trunk from the clock pin to the root, leaves whose wires detour around the SRAMs, and the flat core-domain skew of 1.15 ns at ss_100C_1v60 against 0.7 ns. The antenna check passes. The hand-off views read back with every input matching and outputs 1 to 3.5% late. Release 1.0 has not been made: no `signoff run --release` has been run and no `make signoff` from a clean checkout, because the top is not signed off. The figures below come from the whole sign-off runs recorded in `runs/separator_closure.rst` and from the project's own scripts on the same netlists. The RTL is frozen at commit `c541b2f` (see the specification, RTL freeze).
+**The block is not signed off.** The engine is signed off at its own level (SIGNOFF PASS). The top is routed to GDS at its frozen outline (45% over the whole design, a die of 5,819,934 um2 against the 5,825,000 um2 goal), and its last whole `signoff run` gave SIGNOFF OPEN: 29 checks pass, among them setup, hold, clocks, antenna, DRC, LVS, drop, goals, gate simulation, coverage and mutants. One class stays open in `signoff/pending`: electrical, with 87 pins over the 0.75 ns slew limit at ss_100C_1v60, on long legs of the clock tree to its group buffers and the antenna diodes on them. The clock checks, flat timing and the flat core-domain skew (0.565 ns at ss_100C_1v60 against 0.7 ns) now pass. The hand-off views read back with every input matching and outputs up to 3.5% late. Release 1.0 is not signed off: `make signoff` from a clean checkout and `signoff run --release` on both levels are recorded in `runs/release.rst`. The figures below come from the whole sign-off runs recorded in `runs/separator_closure.rst` and from the project's own scripts on the same netlists. The RTL is frozen at commit `c541b2f` (see the specification, RTL freeze).
 
 ## Targets and results
 
@@ -19,17 +19,17 @@ Each figure names the run that made it. Timing at the top rests on the SRAM's ty
 | Engine setup, every mode at ss_100C_1v60, 5% OCV | 0 ns | +1.437 ns (routed, extracted) | `signoff run signoff/engine.toml` (`runs/engine_back_end.rst`) |
 | Engine hold, every mode and corner | 0 ns | +0.098 ns | same run |
 | Engine static drop | 1% | 0.012% | same run |
-| Separator setup, ss_100C_1v60, 5% OCV (estimate) | 0 ns | +0.248 ns (routed, extracted; shift +2.25 ns in the flow's report) | `signoff run signoff/separator.toml` (`runs/separator_closure.rst`) |
-| Separator hold, ff_n40C_1v95 (estimate) | 0 ns | +0.042 ns, the SRAM inputs with their extra 0.092 ns of hold margin (+0.087 ns at the worst `addr0` pin, `make sram-margin`) | same run |
-| Flat timing, both levels' netlists and parasitics | 0 ns | setup -0.100 ns (`res_ready` to `u_slot_manager/state_q[7]`, missed), hold +0.048 ns | `make flat-timing` |
-| Core-domain skew, flat | 0.7 ns | 1.148 ns at ss_100C_1v60 (missed), 0.462 ns at ff_n40C_1v95 | `make flat-skew` |
-| Idle power | 15% of full load | 9.45%: 4.85 mW idle against 51.26 mW at full load, final netlists with typical parasitics, and the SRAMs 0.14 and 6.77 mW beside them; the run fails on its read-register count (254 of 256) | `make power-ratio` |
-| SRAM input hold, by pin class | 0.092 ns window | +0.087 ns (`addr0`), +0.094 ns (`din0`), +0.144 ns (`csb0`), +0.379 ns (`addr1`) and +0.562 ns (`csb1`) at ff_n40C_1v95 beyond the window | `make sram-margin` |
-| Flat clock arrival, core clock | | 7.55 to 8.70 ns at ss_100C_1v60, 2.61 to 3.07 ns at ff_n40C_1v95 | `make flat-skew` |
-| Separator static drop | 2% | 0.27%, fed at the met5 pins on the west and east edges | `signoff run signoff/separator.toml` |
+| Separator setup, ss_100C_1v60, 5% OCV (estimate) | 0 ns | +0.214 ns (routed, extracted; shift +4.82 ns in the flow's report) | `signoff run signoff/separator.toml` (`runs/separator_closure.rst`) |
+| Separator hold, ff_n40C_1v95 (estimate) | 0 ns | +0.038 ns, the SRAM inputs with their extra 0.092 ns of hold margin (+0.053 ns at the worst `din0` pin, `make sram-margin`) | same run |
+| Flat timing, both levels' netlists and parasitics | 0 ns | setup +0.041 ns, hold +0.039 ns | `make flat-timing` |
+| Core-domain skew, flat | 0.7 ns | 0.565 ns at ss_100C_1v60, 0.288 ns at ff_n40C_1v95 | `make flat-skew` |
+| Idle power | 15% of full load | 10.41%: 5.42 mW idle against 52.07 mW at full load, final netlists with typical parasitics, and the SRAMs 0.14 and 6.77 mW beside them; the run fails on its read-register count (255 of 256) | `make power-ratio` |
+| SRAM input hold, by pin class | 0.092 ns window | +0.067 ns (`addr0`), +0.053 ns (`din0`), +0.152 ns (`csb0`), +0.304 ns (`addr1`) and +0.422 ns (`csb1`) at ff_n40C_1v95 beyond the window | `make sram-margin` |
+| Flat clock arrival, core clock | | insertion 7.99 ns at ss_100C_1v60, 2.97 ns at ff_n40C_1v95 | `make flat-skew` |
+| Separator static drop | 2% | 0.29%, fed at the met5 pins on the west and east edges | `signoff run signoff/separator.toml` |
 | Outline | 3:2 at 45%, die at most 5,825,000 um2 | 2,926.98 x 1,952.96 um core, 44.95% over the whole design, die 5,819,934 um2 | `scripts/utilization.py`, `make check-floorplan` |
 | Engine cells | about 14,000 | 14,807 logic cells | `make synth-engine` |
-| Separator own cells | about 9,000 | 6,772 logic cells (18,084 cells with scan, tree, repair and diodes after routing) | `make synth-separator`, `make route-separator` |
+| Separator own cells | about 9,000 | 6,772 logic cells (18,972 cells with scan, tree, repair and diodes after routing) | `make synth-separator`, `make route-separator` |
 | Scan chains | 13, at most 1,000 each | 13 chains of 584, 450, 451 and 89 flip-flops, every position of every chain read at `scan_out` and at each flip-flop, no unknown | `make scan-shift` |
 | Control outputs after reset | never unknown | none unknown in three power-up orders, each reset alone and both together, with a segment, its record and AHB accesses, on the final netlists | `make four-state` |
 | RTL coverage | 90% | 99.1% of lines, 98.9% of branches | `signoff run --only coverage` |
