@@ -283,11 +283,11 @@ The figures come from the flow's own reports of the routed and extracted top (``
 =========================================  =====================================================
 Figure                                     Value
 =========================================  =====================================================
-setup, ss_100C_1v60                        +0.243 ns (func), +2.250 ns (shift)
-hold, ff_n40C_1v95                         +0.048 ns in both modes, after 116 hold buffers of
+setup, ss_100C_1v60                        +0.216 ns (func), +4.819 ns (shift)
+hold, ff_n40C_1v95                         +0.039 ns in both modes, after 38 hold buffers of
                                            the repair stage
 global route overflow, router violations   0 and 0
 antenna nets over their ratio              1 after routing, 0 after the repair stage
-core clock at the sinks, both levels       7.55 to 8.70 ns at ss_100C_1v60, 2.61 to 3.07 ns at
-                                           ff_n40C_1v95 (spread 1.15 and 0.46 ns)
+core clock at the sinks, both levels       7.42 to 7.99 ns at ss_100C_1v60, 2.68 to 2.97 ns at
+                                           ff_n40C_1v95 (spread 0.565 and 0.288 ns)
 =========================================  =====================================================

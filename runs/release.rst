@@ -25,3 +25,22 @@ Step                        Result
 ==========================  =================================================================================
 
 Every figure equals the one that the incremental build of the same commit gave, and the sign-off's record check passed against ``runs/signoff.csv``, so the flow rebuilt that commit exactly from its committed files.
+
+Release 1.0, commit 617f01a
+---------------------------
+
+The routed-balance top of the closure record. ``signoff run --release`` ran on both levels first, on the build from which the record was made (the same commit, built step by step), each with its own ``--out``:
+
+==========================================================  ===========================================================
+Run                                                         Verdict
+==========================================================  ===========================================================
+``signoff run signoff/engine.toml --release -j 4``          SIGNOFF PASS, 28 passed; not applicable: frozen, macros,
+                                                            rebuilt, levels, goals, faults
+``signoff run signoff/separator.toml --release -j 6``       SIGNOFF FAIL, 30 passed; failed: electrical (an open item
+                                                            fails under the release bars); not applicable: frozen,
+                                                            rebuilt, faults
+==========================================================  ===========================================================
+
+The release goes on from this database with its pending items: the electrical class (87 pins over the slew limit at ss), the read-register count of ``make power-ratio`` (255 of 256) and the views' read-back (outputs up to 3.5% late).
+
+CLEAN_RUN

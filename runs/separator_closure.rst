@@ -222,14 +222,14 @@ half-cycle read stage at ss (estimate)      +4.43 ns           +2.84 ns
    PASS  clocks       port_skew/func/ss_100C_1v60/core_clk: 0.1165 ns (at most 0.5); 0 of 123 port registers over
    SIGNOFF OPEN separator (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, faults, record
 
-SRAM input margins beyond the 0.092 ns window at ff_n40C_1v95: ``addr0`` +0.067 ns, ``din0`` +0.053 ns, ``csb0`` +0.152 ns, ``addr1`` +0.304 ns and ``csb1`` +0.422 ns. The half-cycle read stage keeps +2.84 ns at ss against the 2 ns that the specification asks for, on the ``dout1[15]`` path of slot 1's south macro, whose net still detours (see below); it kept +4.43 ns in the run before.
+SRAM input margins beyond the 0.092 ns window (``make sram-margin``): ``addr0`` +0.265 and +0.052 ns, ``addr1`` +1.028 and +0.266 ns, ``din0`` +0.268 and +0.051 ns, ``csb0`` +0.595 and +0.101 ns, ``csb1`` +1.312 and +0.377 ns at ss_100C_1v60 and ff_n40C_1v95. The half-cycle read stage keeps +2.84 ns at ss against the 2 ns that the specification asks for, on the ``dout1[15]`` path of slot 1's south macro, whose net still detours (see below); it kept +4.43 ns in the run before.
 
 What remains
 ------------
 
 The clock tree now meets every clock check and the flat skew at both corners, and flat timing passes. Three items stay in ``signoff/pending``.
 
-- Electrical: 87 pins over the slew limit at ss, against 392 in the run before and 569 in the one before that (three runs at three causes: diode margins, then the trunk, then the repair on the loaded routes). Most lie on clock legs that the repair stage buffers once each: a net over 0.6 ns gets one ``clkbuf_16``, and a leg such as the one into ``clock_bound_49532`` (an ``ahb_hclk`` group buffer) stays at 1.6 ns with eleven diodes on it. The next step is to repeat the clock step until no clock net is over the limit, with a buffer each 300 um along a leg, ahead of the balance, which evens out the delay they add. About ten signal nets into and inside the replay crossbar, at 0.83 to 1.14 ns, were not traced.
+- Electrical: 87 pins over the slew limit at ss, against 392 in the run before and 569 in the one before that (three runs at three causes: diode margins, then the trunk, then the repair on the loaded routes). Most lie on clock legs that the repair stage buffers once each: a net over 0.6 ns gets one ``clkbuf_16``, and a leg such as the one into ``clock_bound_49532`` (an ``ahb_hclk`` group buffer) stays at 1.6 ns with eleven diodes on it. A third attempt, on a copy of the repair stage and not in the flow, put a chain of ``clkbuf_16`` every 250 um on each leg longer than 250 um of the same five clock nets: 59 buffers, after which the core clock's leaves spread 3.1 ns (6.22 to 9.34 ns at ss) and the first balance round set its target at 9.03 ns, 1.1 ns later than in the run above, with 857 delay cells. The leg into ``clock_bound_49532`` was not among the legs over 250 um by its pins, and the copy stopped in its balance on an error of its own (a cell call on a missing driver), so it gave no sign-off figure. The legs that break the limit are long by their routes rather than by their pins, so the next step is to choose the legs and place their buffers by the routed wire, and to balance after them as now. About ten signal nets into and inside the replay crossbar, at 0.83 to 1.14 ns, were not traced.
 - Power ratio: 255 of 256 read registers. ``dout1[15]`` of slot 1's south macro still runs to the macro's west end and back to its register 7 um away, through eight repeaters. The straps were not its cause: the global router takes the gcells that the macro's top edge cuts as nearly closed to vertical wires, and this pin's gcell above is full. A blockage that keeps the repair's buffers out of the read strips' first rows, or a lower met4 adjustment over the read edges, was not tried.
 - Views: outputs 1 to 3.5% late in the Liberty views. On the read path of ``ahb_hrdata[0]`` the routed block sees 0.040 pF on the output buffer, a ``clkdlybuf4s15_1``, while the view gives the output pin a capacitance of 0.0247 pF, the net inside the block, which the reader adds to the external load; with that capacitance set to zero in a copy of the view, the output came out 2% early instead. The view lumps a net that the block sees as distributed, which matters most behind weak output drivers. Strong output buffers at the pins were not tried.
 

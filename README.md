@@ -20,11 +20,11 @@ Each figure names the run that made it. Timing at the top rests on the SRAM's ty
 | Engine hold, every mode and corner | 0 ns | +0.098 ns | same run |
 | Engine static drop | 1% | 0.012% | same run |
 | Separator setup, ss_100C_1v60, 5% OCV (estimate) | 0 ns | +0.214 ns (routed, extracted; shift +4.82 ns in the flow's report) | `signoff run signoff/separator.toml` (`runs/separator_closure.rst`) |
-| Separator hold, ff_n40C_1v95 (estimate) | 0 ns | +0.038 ns, the SRAM inputs with their extra 0.092 ns of hold margin (+0.053 ns at the worst `din0` pin, `make sram-margin`) | same run |
+| Separator hold, ff_n40C_1v95 (estimate) | 0 ns | +0.038 ns, the SRAM inputs with their extra 0.092 ns of hold margin (+0.051 ns at the worst `din0` pin, `make sram-margin`) | same run |
 | Flat timing, both levels' netlists and parasitics | 0 ns | setup +0.041 ns, hold +0.039 ns | `make flat-timing` |
 | Core-domain skew, flat | 0.7 ns | 0.565 ns at ss_100C_1v60, 0.288 ns at ff_n40C_1v95 | `make flat-skew` |
 | Idle power | 15% of full load | 10.41%: 5.42 mW idle against 52.07 mW at full load, final netlists with typical parasitics, and the SRAMs 0.14 and 6.77 mW beside them; the run fails on its read-register count (255 of 256) | `make power-ratio` |
-| SRAM input hold, by pin class | 0.092 ns window | +0.067 ns (`addr0`), +0.053 ns (`din0`), +0.152 ns (`csb0`), +0.304 ns (`addr1`) and +0.422 ns (`csb1`) at ff_n40C_1v95 beyond the window | `make sram-margin` |
+| SRAM input hold, by pin class | 0.092 ns window | +0.052 ns (`addr0`), +0.051 ns (`din0`), +0.101 ns (`csb0`), +0.266 ns (`addr1`) and +0.377 ns (`csb1`) at ff_n40C_1v95 beyond the window | `make sram-margin` |
 | Flat clock arrival, core clock | | insertion 7.99 ns at ss_100C_1v60, 2.97 ns at ff_n40C_1v95 | `make flat-skew` |
 | Separator static drop | 2% | 0.29%, fed at the met5 pins on the west and east edges | `signoff run signoff/separator.toml` |
 | Outline | 3:2 at 45%, die at most 5,825,000 um2 | 2,926.98 x 1,952.96 um core, 44.95% over the whole design, die 5,819,934 um2 | `scripts/utilization.py`, `make check-floorplan` |
