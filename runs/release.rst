@@ -43,4 +43,4 @@ Run                                                         Verdict
 
 The release goes on from this database with its pending items: the electrical class (87 pins over the slew limit at ss), the read-register count of ``make power-ratio`` (255 of 256) and the views' read-back (outputs up to 3.5% late).
 
-CLEAN_RUN
+``make signoff`` from a fresh clone of commit 617f01a started after the release runs; its results are added here as its steps end.
