@@ -271,7 +271,7 @@ The routing repair stage (``eco.tcl``) moves any cell that still abuts an engine
 - Slew and capacitance. The global route stage repairs on its first routes and then routes again from the start, and some nets come out several times longer than their pins need: ``read_data[163]`` ran 2.5 mm for 386 um between its pins. The resizer ignores extracted parasitics at this point (EST-0027), so the nets are estimated from the routes that the incremental route loads, and ``repair_design`` mends the signal nets. Every clock net still over 0.6 ns of slew at ss gets a ``clkbuf_16``, half way along a leg with one load, or in front of the half of its loads that lie farthest from the driver.
 - Clock balance on the extracted layout, in three rounds, each extracted in an OpenROAD session of its own (``flow/separator/extract.tcl``), because extraction drops the router's patches from the block and a later detailed route stops on them (DRT-1010). In the first round every leaf buffer whose sinks see more than 0.2 ns of slew at ss goes up one size. The target is the latest arrival that the leaves can reach with the delay cells in front of their leaf buffer taken out; such a cell comes out of a leaf that lies past the target by at least its delay, and the early leaves get delay cells (``clkdlybuf4s50_1``, ``clkdlybuf4s25_1`` or ``clkbuf_2``, by the gap), each kind's delay read from the layout as the median of its kind.
 - Hold. A hold buffer of the global route stage on a path that misses setup comes out when the hold slack through it at ff, less its own delay, keeps the 0.05 ns margin; then hold is repaired in both modes with that margin.
-- Antennas. Every net left over is repaired without a ratio margin for up to three rounds, so that only the nets that break the rule take diodes, and a gate that still breaks it gets a diode placed beside it and joined to its net.
+- Antennas. Every net left over is repaired without a ratio margin for up to three rounds, so that only the nets that break the rule take diodes. The stage fails if more nets break the rule than after routing. In the clean rebuild of the release commit one net (``net11361``, into ``ahb_hrdata[27]``) stayed 15% over after the three rounds.
 
 The cells that the stage takes out are left unconnected, because the router crashed on a cell destroyed in its session (a segmentation fault in pin access), and the finish stage removes them; it stops on any other cell with no signal pin connected.
 

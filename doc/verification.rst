@@ -372,8 +372,6 @@ power grid stage, pin clearance           a copy of ``flow/separator/power.tcl``
                                           obstructions: 246 met4 strap shapes inside an SRAM pin's clearance
 tree stage, trunk legs                    a copy of ``flow/separator/cts.tcl`` with three trunk buffers: legs of 337 um,
                                           over 260 um
-repair stage, antenna report              an antenna report with a net and a pin but no ``VIOLATED`` line: no violating
-                                          pin read
 finish stage, unconnected cells           a copy of the repair stage's database with every signal pin of one ordinary
                                           buffer (``place6506``) disconnected
 ========================================  ===============================================================================

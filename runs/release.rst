@@ -43,4 +43,21 @@ Run                                                         Verdict
 
 The release goes on from this database with its pending items: the electrical class (87 pins over the slew limit at ss), the read-register count of ``make power-ratio`` (255 of 256) and the views' read-back (outputs up to 3.5% late).
 
-``make signoff`` from a fresh clone of commit 617f01a started after the release runs; its results are added here as its steps end.
+``make signoff`` from a fresh clone of commit 617f01a ran alongside the release runs. Its back end rebuilt both levels: the engine signed off again (SIGNOFF PASS, 28 passed), and the top's stages ran through to GDS (tree 35 s, balance 108 s, global route 574 s, detailed route 552 s, repair 1,245 s, finish 46 s), slower than in the first clean rebuild because the release runs, a local CI run and a trial shared the cores. The repair stage did not repeat the step-by-step build: its balance ended at 0.245 ns instead of 0.260 ns, and its antenna rounds left one net, ``net11361`` into ``ahb_hrdata[27]``, 15% over its met1 ratio. The step after them put a diode beside that gate three times, and the router connected none of them. The top's sign-off then failed on that open net (antenna, parasitics and routing), on hold at ff_n40C_1v95 (-0.023 ns from ``ahb_hwdata[21]`` into ``held_data[21]``, 5 endpoints in both modes), on the ``ahb_hclk`` port-register spread (0.856 ns against 0.75 ns, ``u_ahb_slave.state_q[0]`` at 2.647 ns against a mean of 3.503 ns, not traced), and it kept electrical open with 101 pins over at ss; its whole run had not ended when this record was written, and with those failures outside the pending list its verdict is SIGNOFF FAIL.
+
+==========================  ==========================================================================
+Step                        Result in the clean rebuild of 617f01a
+==========================  ==========================================================================
+``signoff-engine``          SIGNOFF PASS, 28 passed
+``signoff-separator``       fails: antenna, parasitics and routing on ``net11361``, hold (-0.023 ns),
+                            clocks on the ``ahb_hclk`` port-register spread; electrical open (101 pins)
+``check-macros-final``      PASS
+``scan-shift``              PASS: 13 chains, 6,562 flip-flops, 0 wrong
+``four-state``              PASS in all three power-up orders
+``power-ratio``             FAIL: 255 of 256 read registers; ratio 10.30% (5.35 against 52.00 mW)
+``flat-timing``             FAIL: func setup +0.030 ns, hold -0.022 ns
+``flat-skew``               FAIL on the open net's missing parasitics; spread 0.562 ns at ss and
+                            0.289 ns at ff
+==========================  ==========================================================================
+
+The own scripts ran by hand in the clone, in parallel, once its final netlist stood, so that their results came before the time allowed for this release ran out; ``make signoff`` would have run them one after another. The release therefore goes on from the step-by-step build of the same commit, which the records above judge (SIGNOFF OPEN on electrical), and the diode step was taken out of the repair stage afterwards. A clean rebuild with that change has not been run.

@@ -26,6 +26,7 @@ hold by ECO               separator  sign-off         +0.233     0       +0.036 
 antenna margins           separator  sign-off         +0.248     0       +0.042    0          0      174,816     ``separator_closure.rst``
 clean rebuild of 4282c49  both       sign-off         +0.248     0       +0.042    0          0      174,816     ``release.rst``
 routed balance            separator  sign-off         +0.214     0       +0.038    0          0      181,353     ``separator_closure.rst``
+clean rebuild of 617f01a  both       sign-off         \-         \-      -0.023    0          \-     \-          ``release.rst``
 ========================  =========  ===============  =========  ======  ========  =========  =====  ==========  ===========================
 
 The model's own evaluation runs are in ``model_sync_search.rst``.

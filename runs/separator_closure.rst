@@ -190,7 +190,7 @@ hold                                                   ``hold11697`` out (0.345 
 antennas                                               28 and 7 nets, then none
 =====================================================  ====================================================================
 
-The steps were found one by one. The first balance took the leaves out of the order that it meant to: two ``clkbuf_1`` put in front of leaf buffers in the crowded write strips, legalized away from them, made a leaf 0.95 ns later where the median promised 0.35 ns, so the smallest step is now a ``clkbuf_2`` and the balance runs three rounds, each timed on the layout that the round before routed. ``remove_buffers`` stopped in the incremental route (GRT-0703), and destroying a cell after the router had run in the session crashed the router's pin access, so the stage leaves the cells it takes out unconnected and the finish stage removes them. ``repair_timing -setup`` crashed on the extracted parasitics, which led to taking out the hold buffers instead. The resizer reads no extracted parasitics here (EST-0027): a ``repair_design`` on them found 41 violations where sign-off found 223 pins, and on the loaded routes it found 564. Diodes put beside the gates that still broke the antenna rule, with their nets routed again from the start, moved the violations to other nets; placed with every other cell held and the nets' wires kept, they were not needed in the last run, whose rounds left no antenna net.
+The steps were found one by one. The first balance took the leaves out of the order that it meant to: two ``clkbuf_1`` put in front of leaf buffers in the crowded write strips, legalized away from them, made a leaf 0.95 ns later where the median promised 0.35 ns, so the smallest step is now a ``clkbuf_2`` and the balance runs three rounds, each timed on the layout that the round before routed. ``remove_buffers`` stopped in the incremental route (GRT-0703), and destroying a cell after the router had run in the session crashed the router's pin access, so the stage leaves the cells it takes out unconnected and the finish stage removes them. ``repair_timing -setup`` crashed on the extracted parasitics, which led to taking out the hold buffers instead. The resizer reads no extracted parasitics here (EST-0027): a ``repair_design`` on them found 41 violations where sign-off found 223 pins, and on the loaded routes it found 564. Diodes put beside the gates that still broke the antenna rule, with their nets routed again from the start, moved the violations to other nets. Placed with every other cell held and the nets' wires kept, they were not needed in the last run, whose rounds left no antenna net, but in the clean rebuild of the release commit (``release.rst``) the router did not connect such a diode, which left ``net11361`` open, so that step was taken out of the flow after the release.
 
 Two runs of the repair stage from the same routed database at 8 threads differed by 1 ps in the first round's measurements, and their results by up to 0.05 ns of leaf arrival and by one antenna net after three rounds, so the stage does not repeat exactly.
 

@@ -585,77 +585,10 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   detailed_route -verbose 1 -output_drc $build/reports/eco_drc_$round.rpt
 }
 
-# Put a diode beside each gate that still breaks the rule
-# After the repairs of this stage, three more rounds at a margin of 10% left
-# the same two nets 11% and 15% over their met1 ratio, with the wiring at
-# their gates unchanged: the repair's diodes went elsewhere on those nets.
-# A diode placed beside the gate pin that the check names, and joined to its
-# net, raises the ratio that the rule allows at that gate.
-# The report lists every pin of a violating net, and marks the layers that
-# break the rule at a pin with VIOLATED.
-proc violations {path} {
-  set stream [open $path]
-  set found {}
-  set net ""
-  set pin ""
-  while {[gets $stream line] >= 0} {
-    if {[regexp {^Net: (\S+)} $line -> net]} {
-      set pin ""
-    } elseif {[regexp {^  Pin: +(\S+) } $line -> pin]} {
-    } elseif {[string match *VIOLATED* $line] && $pin ne ""} {
-      if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name]} {
-        error "eco: cannot read the pin $pin in $path"
-      }
-      lappend found [list $net $inst_name $pin_name]
-      set pin ""
-    }
-  }
-  close $stream
-  if {![llength $found]} {
-    error "eco: no violating pin read from $path"
-  }
-  return $found
-}
-set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
-for {set round 1} {$round <= 3} {incr round} {
-  set path $build/reports/eco_antennas_$round.txt
-  if {[check_antennas -report_file $path] == 0} break
-  # Every placed cell is held, so that only the new diodes move, and the
-  # nets keep their wires: routed again from the start, they broke the rule
-  # elsewhere.
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  foreach entry [violations $path] {
-    lassign $entry net_name inst_name pin_name
-    set net [$block findNet $net_name]
-    set inst [$block findInst $inst_name]
-    if {$net eq "NULL" || $inst eq "NULL"} {
-      error "eco: antenna report names $net_name and $inst_name, which are not in the design"
-    }
-    set pin [$inst findITerm $pin_name]
-    if {$pin eq "NULL"} {
-      error "eco: antenna report names $inst_name/$pin_name, which is not in the design"
-    }
-    set box [$pin getBBox]
-    set name eco_antenna_${round}_[llength [$block getInsts]]
-    set diode [odb::dbInst_create $block $diode_master $name]
-    $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-    $diode setPlacementStatus PLACED
-    [$diode findITerm DIODE] connect $net
-    puts "eco: diode $name beside $inst_name/$pin_name on $net_name"
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  detailed_route -verbose 1 -output_drc $build/reports/eco_antenna_drc_$round.rpt
-}
+# A diode placed beside each gate that still broke the rule, with every
+# other cell held, was tried here: in a clean rebuild the router did not
+# connect it, which left the net open, so the stage ends with the rounds
+# above.
 set antennas [check_antennas -report_file $build/reports/eco_antennas.txt]
 if {$antennas > $antennas_before} {
   error "eco: $antennas antenna violations, $antennas_before before the repair"
