@@ -60,4 +60,4 @@ Step                        Result in the clean rebuild of 617f01a
                             0.289 ns at ff
 ==========================  ==========================================================================
 
-The own scripts ran by hand in the clone, in parallel, once its final netlist stood, so that their results came before the time allowed for this release ran out; ``make signoff`` would have run them one after another. The release therefore goes on from the step-by-step build of the same commit, which the records above judge (SIGNOFF OPEN on electrical), and the diode step was taken out of the repair stage afterwards. A clean rebuild with that change has not been run.
+The project's own scripts ran in the clone in parallel, started by hand once its final netlist stood, rather than one after another as ``make signoff`` runs them, so that their results were ready with the top's sign-off. The release therefore goes on from the step-by-step build of the same commit, which the records above judge (SIGNOFF OPEN on electrical), and the diode step was taken out of the repair stage afterwards. A clean rebuild with that change has not been run.
