@@ -43,14 +43,15 @@ Run                                                         Verdict
 
 The release goes on from this database with its pending items: the electrical class (87 pins over the slew limit at ss), the read-register count of ``make power-ratio`` (255 of 256) and the views' read-back (outputs up to 3.5% late).
 
-``make signoff`` from a fresh clone of commit 617f01a ran alongside the release runs. Its back end rebuilt both levels: the engine signed off again (SIGNOFF PASS, 28 passed), and the top's stages ran through to GDS (tree 35 s, balance 108 s, global route 574 s, detailed route 552 s, repair 1,245 s, finish 46 s), slower than in the first clean rebuild because the release runs, a local CI run and a trial shared the cores. The repair stage did not repeat the step-by-step build: its balance ended at 0.245 ns instead of 0.260 ns, and its antenna rounds left one net, ``net11361`` into ``ahb_hrdata[27]``, 15% over its met1 ratio. The step after them put a diode beside that gate three times, and the router connected none of them. The top's sign-off then failed on that open net (antenna, parasitics and routing), on hold at ff_n40C_1v95 (-0.023 ns from ``ahb_hwdata[21]`` into ``held_data[21]``, 5 endpoints in both modes), on the ``ahb_hclk`` port-register spread (0.856 ns against 0.75 ns, ``u_ahb_slave.state_q[0]`` at 2.647 ns against a mean of 3.503 ns, not traced), and it kept electrical open with 101 pins over at ss; its whole run had not ended when this record was written, and with those failures outside the pending list its verdict is SIGNOFF FAIL.
+``make signoff`` from a fresh clone of commit 617f01a ran alongside the release runs. Its back end rebuilt both levels: the engine signed off again (SIGNOFF PASS, 28 passed), and the top's stages ran through to GDS (tree 35 s, balance 108 s, global route 574 s, detailed route 552 s, repair 1,245 s, finish 46 s), slower than in the first clean rebuild because the release runs, a local CI run and a trial shared the cores. The repair stage did not repeat the step-by-step build: its balance ended at 0.245 ns instead of 0.260 ns, and its antenna rounds left one net, ``net11361`` into ``ahb_hrdata[27]``, 15% over its met1 ratio. The step after them put a diode beside that gate three times, and the router connected none of them. The top's sign-off then failed on that open net (antenna, parasitics and routing), on hold at ff_n40C_1v95 (-0.023 ns from ``ahb_hwdata[21]`` into ``held_data[21]``, 5 endpoints in both modes), on the ``ahb_hclk`` port-register spread (0.856 ns against 0.75 ns, ``u_ahb_slave.state_q[0]`` at 2.647 ns against a mean of 3.503 ns, not traced), and it kept electrical open with 101 pins over at ss. Its verdict: SIGNOFF FAIL, 24 passed; failed: routing, antenna, lvs, parasitics, slack, clocks; open: electrical; not applicable: frozen, rebuilt, faults (LVS fails on the same open net).
 
 ==========================  ==========================================================================
 Step                        Result in the clean rebuild of 617f01a
 ==========================  ==========================================================================
 ``signoff-engine``          SIGNOFF PASS, 28 passed
-``signoff-separator``       fails: antenna, parasitics and routing on ``net11361``, hold (-0.023 ns),
-                            clocks on the ``ahb_hclk`` port-register spread; electrical open (101 pins)
+``signoff-separator``       SIGNOFF FAIL, 24 passed: antenna, lvs, parasitics and routing on
+                            ``net11361``, hold (-0.023 ns), clocks on the ``ahb_hclk`` port-register
+                            spread; electrical open (101 pins)
 ``check-macros-final``      PASS
 ``scan-shift``              PASS: 13 chains, 6,562 flip-flops, 0 wrong
 ``four-state``              PASS in all three power-up orders

@@ -4,7 +4,7 @@ The burst separator is a block of the receiver of a small-satellite 406 MHz sear
 
 ![Separator after routing](runs/separator_layout.png)
 
-**The block is not signed off.** The engine is signed off at its own level (SIGNOFF PASS). The top is routed to GDS at its frozen outline (45% over the whole design, a die of 5,819,934 um2 against the 5,825,000 um2 goal), and its last whole `signoff run` gave SIGNOFF OPEN: 29 checks pass, among them setup, hold, clocks, antenna, DRC, LVS, drop, goals, gate simulation, coverage and mutants. One class stays open in `signoff/pending`: electrical, with 87 pins over the 0.75 ns slew limit at ss_100C_1v60, on long legs of the clock tree to its group buffers and the antenna diodes on them. The clock checks, flat timing and the flat core-domain skew (0.565 ns at ss_100C_1v60 against 0.7 ns) now pass. The hand-off views read back with every input matching and outputs up to 3.5% late. Release 1.0 is commit `617f01a`, and it is not signed off. `signoff run --release` gives the engine SIGNOFF PASS and the top SIGNOFF FAIL on its open electrical class. `make signoff` from a clean checkout of that commit took the engine to SIGNOFF PASS again but did not reproduce the top: its repair stage left one antenna net, and a diode step after it left that net open, so the top's sign-off failed on antenna, parasitics and routing, and also on hold (-0.023 ns at an AHB input) and the AHB port-register spread, which were not traced. The diode step has since been taken out, and no clean rebuild has run with that change (`runs/release.rst`). The release goes on from the step-by-step build of `617f01a`, whose figures the table gives; a clean rebuild of the commit before it (`4282c49`) reproduced every recorded figure. The figures below come from the whole sign-off runs recorded in `runs/separator_closure.rst` and from the project's own scripts on the same netlists. The RTL is frozen at commit `c541b2f` (see the specification, RTL freeze).
+**The block is not signed off.** The engine is signed off at its own level (SIGNOFF PASS). The top is routed to GDS at its frozen outline (45% over the whole design, a die of 5,819,934 um2 against the 5,825,000 um2 goal), and its last whole `signoff run` gave SIGNOFF OPEN: 29 checks pass, among them setup, hold, clocks, antenna, DRC, LVS, drop, goals, gate simulation, coverage and mutants. One class stays open in `signoff/pending`: electrical, with 87 pins over the 0.75 ns slew limit at ss_100C_1v60, on long legs of the clock tree to its group buffers and the antenna diodes on them. The clock checks, flat timing and the flat core-domain skew (0.565 ns at ss_100C_1v60 against 0.7 ns) now pass. The hand-off views read back with every input matching and outputs up to 3.5% late. Release 1.0 is commit `617f01a`, and it is not signed off. `signoff run --release` gives the engine SIGNOFF PASS and the top SIGNOFF FAIL on its open electrical class. `make signoff` from a clean checkout of that commit took the engine to SIGNOFF PASS again but did not reproduce the top: its repair stage left one antenna net, and a diode step after it left that net open, so the top's sign-off gave SIGNOFF FAIL on antenna, LVS, parasitics and routing, and also on hold (-0.023 ns at an AHB input) and the AHB port-register spread, which were not traced. The diode step has since been taken out, and no clean rebuild has run with that change (`runs/release.rst`). The release goes on from the step-by-step build of `617f01a`, whose figures the table gives; a clean rebuild of the commit before it (`4282c49`) reproduced every recorded figure. The figures below come from the whole sign-off runs recorded in `runs/separator_closure.rst` and from the project's own scripts on the same netlists. The RTL is frozen at commit `c541b2f` (see the specification, RTL freeze).
 
 ## Targets and results
 
