@@ -61,4 +61,30 @@ Step                        Result in the clean rebuild of 617f01a
                             0.289 ns at ff
 ==========================  ==========================================================================
 
-The project's own scripts ran in the clone in parallel, started by hand once its final netlist stood, rather than one after another as ``make signoff`` runs them, so that their results were ready with the top's sign-off. The release therefore goes on from the step-by-step build of the same commit, which the records above judge (SIGNOFF OPEN on electrical), and the diode step was taken out of the repair stage afterwards. A clean rebuild with that change has not been run.
+The project's own scripts ran in the clone in parallel, started by hand once its final netlist stood, rather than one after another as ``make signoff`` runs them, so that their results were ready with the top's sign-off. The release therefore goes on from the step-by-step build of the same commit, which the records above judge (SIGNOFF OPEN on electrical), and the diode step was taken out of the repair stage afterwards. A clean rebuild with that change followed (below).
+
+Commit 343b158
+--------------
+
+The release commit with the diode step taken out, run as ``make signoff`` in a fresh clone from start to end (1 h 41 min, 1:41:12, peak 6.3 GB), beside trials of the repair stage at 8 threads for most of its run. The separator's stages took 35 s (tree), 98 s (balance), 574 s (global route), 553 s (detailed route), 1,043 s (repair) and 42 s (finish).
+
+==========================  ==========================================================================
+Step                        Result in the clean rebuild of 343b158
+==========================  ==========================================================================
+``signoff-engine``          SIGNOFF PASS, 28 passed
+``signoff-separator``       SIGNOFF FAIL, 27 passed: antenna (``net11361`` into ``ahb_hrdata[27]``,
+                            ratio 3,398 against 2,948 on met1), hold at ff_n40C_1v95 (-0.024 ns from
+                            ``ahb_hwdata[21]`` into ``held_data[21]``, 5 endpoints), clocks on the
+                            ``ahb_hclk`` port-register spread (0.875 ns against 0.75 ns,
+                            ``u_ahb_slave.state_q[0]`` at 2.625 ns against a mean of 3.5 ns);
+                            electrical open (101 pins over at ss, worst ``place8270/A`` 1.145 ns)
+``check-macros-final``      PASS
+``scan-shift``              PASS: 13 chains, 6,562 flip-flops, 0 wrong
+``four-state``              PASS in all three power-up orders
+``power-ratio``             FAIL: 255 of 256 read registers; ratio 10.29% (5.35 against 52.01 mW)
+``flat-timing``             FAIL: func setup +0.036 ns, hold -0.022 ns
+``flat-skew``               PASS: 0.561 ns at ss, 0.284 ns at ff
+==========================  ==========================================================================
+
+Without the diode step the antenna net is no longer open, so routing, LVS and parasitics pass, and the other misses are those of the clean rebuild of 617f01a, within 0.02 ns. The detailed routes that both clean rebuilds and the step-by-step build gave the repair stage are the same file, byte for byte. The repair stage's first balance round measured the same leaves in all three (core clock 6.048 to 8.210 ns, target 7.904 ns, 517 cells in), and the runs part from its second round on (7.757 to 8.164 ns in the first clean rebuild, 7.768 to 8.232 ns in this one), so the stage does not repeat from one run to the next, and the step-by-step build of 617f01a is one draw of it. Its misses are each within 0.1 ns of a limit: the hold repair's margin of 0.05 ns does not cover what the antenna rounds after it change, and the ``ahb_hclk`` leaves begin the balance 1.48 ns apart, so that its three rounds end 0.23 ns apart with the port registers spread wider (not traced further).
+

@@ -24,7 +24,11 @@ set east [without_diodes $east]
 set west [without_diodes $west]
 puts "eco: [llength $east] cells abut an engine's east side and [llength $west] its west side"
 set antennas_before [check_antennas]
-set_routing_layers -signal met1-met4 -clock met3-met4
+# A clock net that this stage routes again may take met2 for its vertical
+# wires: met4 in the south centre channel is taken by the AHB bus, and an
+# ahb_hclk leaf from the channel to the band south of the macros, 150 um
+# apart, ran 3.9 mm round the east end of the macro row.
+set_routing_layers -signal met1-met4 -clock met2-met4
 set_global_routing_layer_adjustment met1 0.6
 set_global_routing_layer_adjustment met2 0.45
 set_global_routing_layer_adjustment met3 0.2
@@ -214,6 +218,263 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build/eco_repaired.$corner.spef
 }
 
+# Split the nets that break the slew limit once extracted
+# The repairs above judge the nets on their global routes at the typical
+# resistance, and some that they keep under the limit break it once extracted
+# at ss: on the routed top of 617f01a, nets of the replay crossbar and of the
+# write strips, 1.5 to 1.9 mm of mostly met1 and met2 behind a buf_12 or
+# buf_16, reached 0.8 to 1.15 ns at their loads, and a core clock leaf of
+# 2.9 mm on met3 and met4, with 56 antenna diodes along it, 0.85 ns. Each net
+# with a load over 0.6 ns at ss gets one buffer, a buf_8 on a signal net and a
+# clkbuf_16 on a clock net, half way from its driver to the centre of those
+# loads and outside the macros, in front of the loads nearer to it than to the
+# driver. The net's antenna diodes guarded its old route and are left
+# unconnected for the finish stage; the repair at the end of this stage guards
+# the new routes. A second pass, on the layout that the first routed and
+# extracted, takes the nets that are still over. The balance below times the
+# clock buffers.
+set split_threshold 0.6
+proc sta_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+proc macro_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+    }
+  }
+  return $boxes
+}
+set macro_boxes [macro_boxes]
+proc outside_macros {x y} {
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+# The point half way along an L from the driver to the loads, or the nearest
+# point to it along either L that lies outside the macros
+proc split_point {x0 y0 x1 y1} {
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9} {
+    set along [expr {$length * (0.5 + 0.05 * $step)}]
+    foreach first {x y} {
+      if {$first eq "x"} {
+        set run [expr {min($along, abs($x1 - $x0))}]
+        set x [expr {$x0 + ($x1 >= $x0 ? $run : -$run)}]
+        set y [expr {$y0 + ($y1 >= $y0 ? 1 : -1) * ($along - $run)}]
+      } else {
+        set run [expr {min($along, abs($y1 - $y0))}]
+        set y [expr {$y0 + ($y1 >= $y0 ? $run : -$run)}]
+        set x [expr {$x0 + ($x1 >= $x0 ? 1 : -1) * ($along - $run)}]
+      }
+      if {[outside_macros $x $y]} {
+        return [list $x $y]
+      }
+    }
+  }
+  return {}
+}
+proc slow_nets {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set worst 0.0
+    set over {}
+    set loads {}
+    set diodes {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
+        lappend diodes $iterm
+        continue
+      }
+      set slew [get_property [sta_pin $iterm] slew_max]
+      lappend loads $iterm
+      if {$slew > $::split_threshold} {
+        lappend over $iterm
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+    if {[llength $over]} {
+      lappend found [list $net $driver $worst $over $loads $diodes]
+    }
+  }
+  return $found
+}
+set split_count 0
+# The loads over the limit, in one group, or for a clock net whose loads lie
+# more than 400 um apart, in two halves along the longer side, so that each
+# half gets a buffer of its own. One buffer in front of the four far loads of
+# a core clock leaf left them 0.79 ns, and a second in front of that one added
+# a stage to the latest leaves of the clock.
+proc load_groups {net over} {
+  if {[$net getSigType] ne "CLOCK" || [llength $over] < 2} {
+    return [list $over]
+  }
+  set xs [lmap iterm $over {lindex [point $iterm] 0}]
+  set ys [lmap iterm $over {lindex [point $iterm] 1}]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span_x + $span_y <= 400} {
+    return [list $over]
+  }
+  set axis [expr {$span_x >= $span_y ? 0 : 1}]
+  set sorted [lmap entry [lsort -real -index 0 [lmap iterm $over {list [lindex [point $iterm] $axis] $iterm}]] {lindex $entry 1}]
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+proc split_nets {nets} {
+  set more {}
+  foreach entry $nets {
+    lassign $entry net driver worst over loads diodes
+    lassign [point $driver] driver_x driver_y
+    set groups [load_groups $net $over]
+    set taken {}
+    set first 1
+    foreach group $groups {
+      set xs [lmap iterm $group {lindex [point $iterm] 0}]
+      set ys [lmap iterm $group {lindex [point $iterm] 1}]
+      set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+      set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      set location [split_point $driver_x $driver_y $centre_x $centre_y]
+      if {![llength $location]} {
+        puts [format "eco: %s at %.3f ns of slew has no point outside the macros for %d of its loads, which are left as they are" [$net getName] $worst [llength $group]]
+        continue
+      }
+      lassign $location x y
+      set chosen {}
+      foreach iterm $loads {
+        if {$iterm in $taken} continue
+        lassign [point $iterm] load_x load_y
+        set nearer [expr {abs($load_x - $x) + abs($load_y - $y) < abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
+        if {[llength $groups] == 1 ? $nearer : ($iterm in $group || ($iterm ni $over && $nearer))} {
+          lappend chosen $iterm
+        }
+      }
+      if {![llength $chosen]} {
+        puts [format "eco: %s at %.3f ns of slew has no load nearer to the split than to its driver and is left as it is" [$net getName] $worst]
+        continue
+      }
+      lappend taken {*}$chosen
+      if {$first} {
+        foreach iterm $diodes {
+          $iterm disconnect
+        }
+        lappend more [$net getName]
+        set first 0
+      }
+      set name_prefix [expr {[$net getSigType] eq "CLOCK" ? "clock_eco_split" : "eco_split"}]
+      set cell [expr {[$net getSigType] eq "CLOCK" ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__buf_8"}]
+      set sta_net [get_nets -of_objects [sta_pin $driver]]
+      set name ${name_prefix}_$::split_count
+      insert_buffer -buffer_cell $cell -net $sta_net \
+        -load_pins [lmap iterm $chosen {sta_pin $iterm}] \
+        -location $location -buffer_name $name -net_name ${name}_net
+      puts [format "eco: %s at %.3f ns of slew, %s at (%.1f, %.1f) in front of %d of its %d loads, %d diodes off" \
+        [$net getName] $worst [regsub {^sky130_fd_sc_hd__} $cell {}] $x $y [llength $chosen] [llength $loads] [llength $diodes]]
+      incr ::split_count
+    }
+  }
+  return $more
+}
+
+# Take the detours out of the SRAM read nets
+# The global route stage buffers a read net on the route that it first finds,
+# and a read pin whose gcell above is full gets a detour: dout1[15] of slot
+# 1's south macro reached its register, 7 um away, through eight long-wire
+# repeaters along the macro's edge to its west end and back. With the
+# repeaters taken out, the incremental route on a copy of this stage's
+# database joined the pin to the register with 15 um of wire. A read pin whose
+# net runs through two or more long-wire repeaters, one after another, to a
+# single load within 50 um of the pin is joined to that load again, and the
+# repeaters are left unconnected for the finish stage.
+proc read_detours {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "sky130_sram_2kbyte_1rw1r_32x512_8"} continue
+    foreach pin [$inst getITerms] {
+      if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
+      set net [$pin getNet]
+      set cells {}
+      while {1} {
+        set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+        if {[llength $loads] != 1 || [llength [$net getBTerms]]} break
+        set cell [[lindex $loads 0] getInst]
+        if {![regexp {^wire\d+$} [$cell getName]]} break
+        lappend cells $cell
+        set net [[$cell findITerm X] getNet]
+        if {$net eq "NULL"} break
+      }
+      if {[llength $cells] < 2 || $net eq "NULL"} continue
+      set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+      if {[llength $loads] != 1} continue
+      lassign [point $pin] pin_x pin_y
+      lassign [point [lindex $loads 0]] load_x load_y
+      if {abs($pin_x - $load_x) + abs($pin_y - $load_y) > 50} continue
+      lappend found [list $pin $cells [lindex $loads 0]]
+    }
+  }
+  return $found
+}
+proc take_out_detours {} {
+  set more {}
+  foreach detour [read_detours] {
+    lassign $detour pin cells load
+    set net [$pin getNet]
+    foreach cell $cells {
+      foreach name {A X} {
+        set cell_net [[$cell findITerm $name] getNet]
+        if {$cell_net ne "NULL" && [$cell_net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$cell_net getWire]
+        }
+      }
+    }
+    $load disconnect
+    foreach cell $cells {
+      [$cell findITerm A] disconnect
+      [$cell findITerm X] disconnect
+    }
+    $load connect $net
+    lappend more [$net getName]
+    puts "eco: [[$pin getInst] getName]/[[$pin getMTerm] getName] joined to [[$load getInst] getName]/[[$load getMTerm] getName] again, [llength $cells] repeaters out"
+  }
+  puts "eco: [llength $more] read nets without their detours"
+  return $more
+}
+
+for {set split_pass 1} {$split_pass <= 2} {incr split_pass} {
+  set found [slow_nets]
+  if {$split_pass > 1 && ![llength $found]} break
+  global_route -start_incremental
+  set before [snapshot]
+  set split_more [split_nets $found]
+  if {$split_pass == 1} {
+    lappend split_more {*}[take_out_detours]
+  }
+  puts "eco: pass $split_pass, [llength $found] nets over $split_threshold ns, $split_count split so far"
+  legalize
+  check_placement -verbose
+  reroute $before split_$split_pass $split_more
+  set stage eco_split_$split_pass
+  write_stage $stage
+  set extract_log $build/logs/eco_extract_$stage.log
+  if {[catch {exec env EXTRACT_STAGE=$stage openroad -exit -no_splash -threads [ord::thread_count] flow/separator/extract.tcl > $extract_log 2>@1} message]} {
+    error "eco: extraction of the split layout failed, see $extract_log: $message"
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/$stage.$corner.spef
+  }
+  puts "eco: [sta::max_slew_violation_count] pins over the slew limit after pass $split_pass"
+}
+
 # Balance the clocks on the extracted layout
 # The balance stage evens the leaves on placement parasitics, and the branches
 # that routing takes round the SRAMs come out later by more than its tolerance:
@@ -254,6 +515,11 @@ proc cell_delay {cell} {
 }
 
 # The delay cells in front of a leaf's buffer that serve that leaf alone
+# The chain goes on through a clock gate whose output drives this leaf alone:
+# on the split layout the latest core clock leaf, an SRAM write clock, kept a
+# 0.53 ns delay cell of the balance stage in front of its gate, which set the
+# target 0.5 ns later than the other leaves needed. Antenna diodes on a net of
+# the chain are not loads.
 proc removable_cells {net} {
   global block
   set output [[$block findNet $net] getFirstOutput]
@@ -266,11 +532,17 @@ proc removable_cells {net} {
     set upstream [$input getNet]
     set loads 0
     foreach iterm [$upstream getITerms] {
-      incr loads [$iterm isInputSignal]
+      if {[$iterm isInputSignal] && ![string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
+        incr loads
+      }
     }
     set driver [$upstream getFirstOutput]
     if {$loads != 1 || $driver eq "NULL"} break
     set cell [$driver getInst]
+    if {[is_gate $cell]} {
+      set input [$cell findITerm CLK]
+      continue
+    }
     if {![string match *clock_*balance_* [$cell getName]] \
       || ![regexp {__(clkdlybuf4s\d+|clkbuf)_\d+$} [[$cell getMaster] getName]]} break
     lappend cells [list $cell [cell_delay $cell]]
@@ -366,29 +638,81 @@ proc eco_balance {clock} {
   }
   note "eco: $clock [llength $names] delay cells taken out"
 
+  # Pad the gates
+  # As in the balance stage, a gate whose leaves all lie before the target
+  # takes the common part of their delay at its clock pin, an outer gate
+  # before the gates nested below it, so that its enable is timed against the
+  # later edge. Padded at the leaves alone, the gates stayed where they were
+  # while the split put 0.6 ns into the upper tree, and the path from res_ready
+  # into the formatter's gate _4932_ missed setup by 0.70 ns.
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_gate $inst]} continue
+    if {$clock ni [lmap object [get_property [get_pins [$inst getName]/CLK] clocks] {get_full_name $object}]} continue
+    lassign [below_gate $inst] nets nested
+    set nets [lmap net $nets {if {[dict exists $spans $net]} {set net} else continue}]
+    if {[llength $nets]} {
+      lappend gates [list $inst $nets $nested [llength $nets]]
+    }
+  }
+  set above {}
+  set skipped {}
+  set gate_cells 0
+  set gates_padded 0
+  foreach entry [lsort -integer -decreasing -index 3 $gates] {
+    lassign $entry gate nets nested
+    if {$gate in $skipped} continue
+    set gap [tcl::mathfunc::min {*}[lmap net $nets {expr {$target - [lindex [dict get $spans $net] 1]}}]]
+    if {$gap <= 3 * $tolerance} continue
+    lassign [pad_to [list [$gate findITerm CLK]] $gap $estimate] cells put
+    if {!$cells} continue
+    incr gate_cells $cells
+    incr gates_padded
+    foreach net $nets {
+      dict set above $net [expr {([dict exists $above $net] ? [dict get $above $net] : 0.0) + $put}]
+    }
+    lappend skipped {*}$nested
+  }
+  note "eco: $clock $gate_cells cells put in at the clock pins of $gates_padded gates"
+
   # Pad the early leaves
   set padded 0
   dict for {net span} $spans {
-    set gap [expr {$target - [lindex $span 1]}]
-    set iterms [dict get $leaves $net]
-    while {$gap > $tolerance} {
-      # The first cell put in front of a leaf moves its loads to a new net.
-      set net [[[lindex $iterms 0] getNet] getName]
-      set driver [[[[ord::get_db_block] findNet $net] getFirstOutput] getInst]
-      if {![string match *clock_*balance_* [$driver getName]]} {
-        set step [dict get $estimate sky130_fd_sc_hd__clkbuf_2]
-      } else {
-        foreach {threshold cell} $delay_cells {
-          if {$gap > $threshold} break
-        }
-        set step [dict get $estimate $cell]
-      }
-      if {![pad_loads $net $iterms $gap]} break
-      incr padded
-      set gap [expr {$gap - $step}]
-    }
+    set gap [expr {$target - [lindex $span 1] - ([dict exists $above $net] ? [dict get $above $net] : 0.0)}]
+    lassign [pad_to [dict get $leaves $net] $gap $estimate] cells put
+    incr padded $cells
   }
   note "eco: $clock $padded cells put in on the early leaves"
+}
+
+# Put cells in front of some pins until the gap is closed
+# Returns the number of cells and the delay that their estimates add up to.
+proc pad_to {iterms gap estimate} {
+  global delay_cells tolerance
+  set cells 0
+  set put 0.0
+  while {$gap > $tolerance} {
+    # The first cell put in front of the pins moves them to a new net.
+    set net [[[lindex $iterms 0] getNet] getName]
+    set output [[[ord::get_db_block] findNet $net] getFirstOutput]
+    if {$output eq "NULL"} {
+      note "eco: $net has no driving cell and is left as it is"
+      break
+    }
+    if {![string match *clock_*balance_* [[$output getInst] getName]]} {
+      set step [dict get $estimate sky130_fd_sc_hd__clkbuf_2]
+    } else {
+      foreach {threshold cell} $delay_cells {
+        if {$gap > $threshold} break
+      }
+      set step [dict get $estimate $cell]
+    }
+    if {![pad_loads $net $iterms $gap]} break
+    incr cells
+    set put [expr {$put + $step}]
+    set gap [expr {$gap - $step}]
+  }
+  return [list $cells $put]
 }
 
 # Upsize the leaf buffers whose sinks see a slow edge
@@ -442,7 +766,8 @@ for {set balance_round 1} {$balance_round <= 3} {incr balance_round} {
   foreach load $removed_loads {
     lassign $load inst_name pin_name
     set inst [$block findInst $inst_name]
-    if {$inst ne "NULL"} {
+    # A load that was itself taken out has no net left.
+    if {$inst ne "NULL" && [[$inst findITerm $pin_name] getNet] ne "NULL"} {
       dict set merged [[[$inst findITerm $pin_name] getNet] getName] 1
     }
   }
@@ -471,7 +796,10 @@ use_mode func
 puts [format "eco: hold before the repair %.3f ns (func), %.3f ns (shift) at the fast corner" $hold_before $hold_shift]
 
 # Repair hold on the balanced layout
-set hold_margin 0.05
+# The margin covers what the antenna rounds below change: at 0.05 ns, two
+# clean rebuilds of the flow before the split missed hold at ff by 0.024 ns,
+# from ahb_hwdata[21] into held_data[21].
+set hold_margin 0.1
 global_route -start_incremental
 set before [snapshot]
 
@@ -556,7 +884,7 @@ set merged {}
 foreach load $hold_loads {
   lassign $load inst_name pin_name
   set inst [$block findInst $inst_name]
-  if {$inst ne "NULL"} {
+  if {$inst ne "NULL" && [[$inst findITerm $pin_name] getNet] ne "NULL"} {
     dict set merged [[[$inst findITerm $pin_name] getNet] getName] 1
   }
 }
@@ -577,11 +905,13 @@ write_stage eco_antennas
 # These are the few nets that the routing stage left over their ratio and any
 # that the new routes made. A net into an SRAM's met4 address pin stayed 2%
 # over after four rounds at 30%. The repair takes every net within its margin,
-# which at 50% was 542 nets, so it runs without a margin and reaches only the
-# nets that break the rule.
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+# which at 50% was 542 nets, so the first two rounds run without a margin and
+# reach only the nets that break the rule. After the split, three rounds
+# without a margin left two nets 2% and 84% over their met side-area ratio,
+# so up to four more rounds follow at a margin of 10%.
+for {set round 1} {$round <= 6 && [check_antennas]} {incr round} {
   puts "Antenna repair round $round"
-  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 0
+  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin [expr {$round <= 2 ? 0 : 10}]
   detailed_route -verbose 1 -output_drc $build/reports/eco_drc_$round.rpt
 }
 

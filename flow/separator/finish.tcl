@@ -5,10 +5,10 @@ set ::clock_tree_built 1
 read_stage eco
 
 # Remove the cells that the repair stage took out
-# It leaves the clock delay cells and hold buffers that it takes out
-# unconnected, because the router crashed on a cell destroyed in its session.
-# Their output nets have no pins left. Any other cell with signal pins and
-# none of them connected stops the stage.
+# It leaves the clock delay cells, hold buffers, long-wire repeaters and
+# antenna diodes that it takes out unconnected, because the router crashed on
+# a cell destroyed in its session. Their output nets have no pins left. Any
+# other cell with signal pins and none of them connected stops the stage.
 set block [ord::get_db_block]
 set removed 0
 foreach inst [$block getInsts] {
@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
     }
   }
   if {$signal == 0 || $connected > 0} continue
-  if {![regexp {clock_.*balance_|^hold\d+$} [$inst getName]]} {
+  if {![regexp {clock_.*balance_|^hold\d+$|^wire\d+$} [$inst getName]] && ![string match *__diode_* [[$inst getMaster] getName]]} {
     error "finish: [$inst getName] has no signal pin connected"
   }
   odb::dbInst_destroy $inst
