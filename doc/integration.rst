@@ -40,7 +40,7 @@ Ports                         ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
                               differs          differs          differs
 ============================  ===============  ===============  ===============
 
-The views give every output 1 to 3.5% more clock-to-output than the block (``ahb_hrdata`` about 0.15 ns at ss), which is pessimistic for setup and optimistic for hold at the chip, so add that much hold margin at the outputs until the cause is found. ``core_rst_n`` is bounded by ``set_max_delay -ignore_clock_latency`` in the block, which a Liberty arc cannot carry, and ``scan_en`` and ``test_mode`` have input delays on both clocks, which the view keys to one. The engine's own views, read back the same way (``make views-readback-engine``), match on every input and give outputs up to 0.04 ns late at ss.
+The views give every output 0.8 to 3.5% more clock-to-output than the block at ss and up to 4.9% at ff (``ahb_hrdata`` about 0.16 ns at ss), which is pessimistic for setup and optimistic for hold at the chip, so add that much hold margin at the outputs until the cause is found. ``core_rst_n`` is bounded by ``set_max_delay -ignore_clock_latency`` in the block, which a Liberty arc cannot carry, and ``scan_en`` and ``test_mode`` have input delays on both clocks, which the view keys to one. The engine's own views, read back the same way (``make views-readback-engine``), match on every input and give outputs up to 0.04 ns late at ss.
 
 Pins and edges
 --------------
@@ -71,13 +71,13 @@ Clocks and resets
 ==================  ==========================  ==========================
 Sinks               ss_100C_1v60                ff_n40C_1v95
 ==================  ==========================  ==========================
-top registers       7.43 to 7.69 ns             2.72 to 2.86 ns
-engine registers    7.46 to 7.99 ns             2.71 to 2.97 ns
-SRAM clock pins     7.42 to 7.61 ns             2.68 to 2.82 ns
-``ahb_hclk`` sinks  3.69 to 3.95 ns             1.27 to 1.42 ns
+top registers       7.79 to 8.11 ns             2.85 to 3.02 ns
+engine registers    7.81 to 8.19 ns             2.82 to 3.08 ns
+SRAM clock pins     7.80 to 8.13 ns             2.84 to 2.96 ns
+``ahb_hclk`` sinks  3.33 to 3.49 ns             1.18 to 1.27 ns
 ==================  ==========================  ==========================
 
-The mean arrival of ``core_clk`` at the registers that face the ports, which the port budgets count from, is 7.56 ns at ss_100C_1v60, 4.21 ns at tt_025C_1v80 and 2.78 ns at ff_n40C_1v95, and that of ``ahb_hclk`` 3.76, 2.04 and 1.32 ns (sign-off's clock figures, run recorded in ``runs/separator_closure.rst``).
+The mean arrival of ``core_clk`` at the registers that face the ports, which the port budgets count from, is 7.92 ns at ss_100C_1v60, 4.42 ns at tt_025C_1v80 and 2.92 ns at ff_n40C_1v95, and that of ``ahb_hclk`` 3.42, 1.86 and 1.22 ns (sign-off's clock figures, run recorded in ``runs/separator_closure.rst``).
 
 ``core_rst_n`` can be asserted at any time and must stay low for at least 200 ns. ``ahb_hresetn`` is the AHB system reset, which your bus must release on an ``ahb_hclk`` edge, and it must stay low for at least 8 cycles of ``ahb_hclk``. Hold ``scan_en`` and ``test_mode`` low in functional mode. ``test_mode`` holds both resets released inside the block.
 
@@ -89,7 +89,7 @@ The block has 13 chains, each on one clock. Chains 0 to 3 run through ``u_engine
 Power
 -----
 
-On the workload run of the top testbench, replayed into the final netlists at tt_025C_1v80 with typical parasitics (``make power-ratio``), the standard cells draw 52.07 mW at full load (both engines iterating while capture streams) and 5.42 mW idle (no segment held), 10.41% of full load. The eight SRAMs draw 6.77 mW and 0.14 mW beside them, from the typical view, which charges each clock transition the same energy whatever the access. Sign-off's own power figure for the whole workload run is 92.35 mW, which counts each engine at the 16.57 mW of its own run.
+On the workload run of the top testbench, replayed into the final netlists at tt_025C_1v80 with typical parasitics (``make power-ratio``), the standard cells draw 52.65 mW at full load (both engines iterating while capture streams) and 6.15 mW idle (no segment held), 11.68% of full load. The eight SRAMs draw 6.77 mW and 0.14 mW beside them, from the typical view, which charges each clock transition the same energy whatever the access. Sign-off's own power figure for the whole workload run is 93.00 mW, which counts each engine at the 16.57 mW of its own run.
 
 Payload processor
 -----------------

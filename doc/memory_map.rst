@@ -54,7 +54,7 @@ The top testbench sees the replay path only through the pass length and the reco
 Half-cycle read stage
 ---------------------
 
-The macro gives read data after the falling edge that follows edge 1, so the read register has half a cycle after the macro's clock-to-output. The specification asks for 2 ns of setup slack in this stage at the slow corner, as a margin on the SRAM's typical-only view. On the routed top with its extracted parasitics at ss_100C_1v60, the worst path through a ``dout1`` pin keeps 2.84 ns (``u_slot[1].u_slot_bank.u_bank1`` ``dout1[15]`` to ``read_data[111]``, whose net runs through eight repeaters along a detour), and the next one 4.85 ns. These figures rest on the typical-only SRAM view derated by 10%, so they are estimates.
+The macro gives read data after the falling edge that follows edge 1, so the read register has half a cycle after the macro's clock-to-output. The specification asks for 2 ns of setup slack in this stage at the slow corner, as a margin on the SRAM's typical-only view. On the routed top with its extracted parasitics at ss_100C_1v60, the worst path through a ``dout1`` pin keeps 4.84 ns (into ``read_data[120]``). ``dout1[15]`` of ``u_slot[1].u_slot_bank.u_bank1``, whose net ran through eight repeaters along a detour and kept 2.84 ns, now reaches ``read_data[111]`` directly, since the repair stage takes such detours out (``runs/separator_closure.rst``, split on extracted slew). These figures rest on the typical-only SRAM view derated by 10%, so they are estimates.
 
 The worst path is the one ``dout1`` net that leaves its macro through six repeaters. A met4 supply strap of the core grid starts 8 um above that pin (``dout1[26]`` of the same macro has two repeaters for the same reason), so the global router left the pin by a detour and the repair buffered the detour. The read register itself stands 7 um from the pin.
 

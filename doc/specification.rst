@@ -275,7 +275,7 @@ enable gates from synthesis (56)               11 to 43 registers each (slot man
 
 The datapath gates hang on the root net because the formatter's feeds 14 more gates, so its registers would otherwise sit two gates and two subtrees below the leaves.
 
-Every register and SRAM clock pin of both levels must see the core clock within 0.7 ns at ss_100C_1v60 and at ff_n40C_1v95. The latest branch of the top after the tree is built sets the target latency, and every earlier branch is delayed to it: a gate whose whole subtree is early takes the common part at its clock pin, and each leaf takes the rest. An engine is a leaf whose sinks lie its mean insertion delay behind its pin. Routing lengthens the branches that pass the SRAMs, so the leaves are balanced once more on the extracted layout: delay cells come out of the late leaves and go into the early ones. No leaf drives more than 16 clock pins or spans more than 150 um, so that every clock pin's slew stays within the sign-off limits (0.15 ns at tt_025C_1v80, 0.75 ns at ss_100C_1v60). ``ahb_hclk`` is balanced the same way over its own sinks.
+Every register and SRAM clock pin of both levels must see the core clock within 0.7 ns at ss_100C_1v60 and at ff_n40C_1v95. The latest branch of the top after the tree is built sets the target latency, and every earlier branch is delayed to it: a gate whose whole subtree is early takes the common part at its clock pin, and each leaf takes the rest. An engine is a leaf whose sinks lie its mean insertion delay behind its pin. Routing lengthens the branches that pass the SRAMs, so the leaves are balanced once more on the extracted layout: delay cells come out of the late leaves and go into the early ones, again at the gates first. Before that balance, a clock net that breaks 0.6 ns of slew at ss once extracted gets a clock buffer half way to its far loads, which the balance then times. No leaf drives more than 16 clock pins or spans more than 150 um, so that every clock pin's slew stays within the sign-off limits (0.15 ns at tt_025C_1v80, 0.75 ns at ss_100C_1v60). ``ahb_hclk`` is balanced the same way over its own sinks.
 
 ``core_rst_n`` is asserted asynchronously and released through a two-stage reset synchronizer. The engines get the synchronized reset on ``rst_n``. ``ahb_hresetn`` resets the AHB slave directly and is timed with recovery and removal checks, because the bus releases it on an ``ahb_hclk`` edge. ``test_mode`` holds both resets released.
 

@@ -339,11 +339,11 @@ The run also checks that the SRAM macros and their read registers take their act
 =============  ==========  =============  ==========  ===============  ==============
 Window         Sequential  Combinational  Clock       Standard cells   SRAMs (apart)
 =============  ==========  =============  ==========  ===============  ==============
-full load      17.76 mW    13.51 mW       19.99 mW    51.26 mW         6.77 mW
-idle           0.43 mW     0.29 mW        4.12 mW     4.85 mW          0.14 mW
+full load      17.75 mW    13.54 mW       21.36 mW    52.65 mW         6.77 mW
+idle           0.43 mW     0.32 mW        5.40 mW     6.15 mW          0.14 mW
 =============  ==========  =============  ==========  ===============  ==============
 
-On the final netlists with their typical parasitics, idle is 10.41% of full load (5.42 against 52.07 mW), and 9.45% with the SRAMs counted. All 104 clock gates are closed in the idle window, and the idle figure is mostly the top's clock tree down to the gates, with its delay cells, and the flip-flops that no gate stops; the routed balance put about 580 more delay cells into that tree, and the idle figure rose from 4.85 mW, which the run does not split by cell kind. Every pin takes its activity from the dump or from the clock that reaches it, and all 984 SRAM pins do. The run still fails, because it finds 255 of the 256 read registers: ``dout1[15]`` of slot 1's south macro reaches its register through a chain of eight repeaters (the run record gives the cause), and the check expects at most one buffer. On the netlists before, ``dout1[26]`` of the same macro did too, and the run found 254. The windows are whole nanoseconds, and registers without a reset are unknown in the dump until first loaded, which OpenSTA counts as half a transition.
+On the final netlists with their typical parasitics, idle is 11.68% of full load (6.15 against 52.65 mW), and 10.59% with the SRAMs counted (step-by-step build of commit 2710491, ``runs/separator_closure.rst``). All 104 clock gates are closed in the idle window, and the idle figure is mostly the top's clock tree down to the gates, with its delay cells and the clock buffers of the repair stage's split, and the flip-flops that no gate stops; it rose from 4.85 mW before the routed balance and 5.42 mW before the split, which the run does not split by cell kind. Every pin takes its activity from the dump or from the clock that reaches it, all 984 SRAM pins do, and so do the D pins of all 256 read registers. On the netlists before the repair stage took out read detours, the run failed on this count: ``dout1[15]`` of slot 1's south macro reached its register through a chain of eight repeaters, where the check expects at most one buffer (255 of 256 found), and before that ``dout1[26]`` of the same macro did too (254). The windows are whole nanoseconds, and registers without a reset are unknown in the dump until first loaded, which OpenSTA counts as half a transition.
 
 Project checks
 --------------
@@ -373,5 +373,6 @@ power grid stage, pin clearance           a copy of ``flow/separator/power.tcl``
 tree stage, trunk legs                    a copy of ``flow/separator/cts.tcl`` with three trunk buffers: legs of 337 um,
                                           over 260 um
 finish stage, unconnected cells           a copy of the repair stage's database with every signal pin of one ordinary
-                                          buffer (``place6506``) disconnected
+                                          buffer (``place6506``) disconnected, again after the stage learned to remove
+                                          the repeaters and diodes that the repair leaves
 ========================================  ===============================================================================

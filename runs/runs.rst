@@ -27,6 +27,8 @@ antenna margins           separator  sign-off         +0.248     0       +0.042 
 clean rebuild of 4282c49  both       sign-off         +0.248     0       +0.042    0          0      174,816     ``release.rst``
 routed balance            separator  sign-off         +0.214     0       +0.038    0          0      181,353     ``separator_closure.rst``
 clean rebuild of 617f01a  both       sign-off         \-         \-      -0.023    0          \-     \-          ``release.rst``
+clean rebuild of 343b158  both       sign-off         +0.207     0       -0.024    0          0      181,330     ``release.rst``
+split on extracted slew   separator  sign-off         +0.257     0       +0.035    0          0      181,288     ``separator_closure.rst``
 ========================  =========  ===============  =========  ======  ========  =========  =====  ==========  ===========================
 
 The model's own evaluation runs are in ``model_sync_search.rst``.

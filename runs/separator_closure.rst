@@ -224,16 +224,125 @@ half-cycle read stage at ss (estimate)      +4.43 ns           +2.84 ns
 
 SRAM input margins beyond the 0.092 ns window (``make sram-margin``): ``addr0`` +0.265 and +0.052 ns, ``addr1`` +1.028 and +0.266 ns, ``din0`` +0.268 and +0.051 ns, ``csb0`` +0.595 and +0.101 ns, ``csb1`` +1.312 and +0.377 ns at ss_100C_1v60 and ff_n40C_1v95. The half-cycle read stage keeps +2.84 ns at ss against the 2 ns that the specification asks for, on the ``dout1[15]`` path of slot 1's south macro, whose net still detours (see below); it kept +4.43 ns in the run before.
 
+Split on extracted slew
+-----------------------
+
+The 87 pins that the last whole run left over the slew limit at ss lie on thirteen nets, read on its final database with the slow parasitics:
+
+======================================  =====  ================================================================
+Net                                     Pins   Cause
+======================================  =====  ================================================================
+``clknet_4_5__leaf_core_clk``           61     2.9 mm of met3 and met4 to four group buffers around slot 0's
+                                               north macro, with 56 antenna diodes on it; 0.78 ns already at
+                                               its ``clkbuf_16``
+``clknet_1_0__leaf_ahb_hclk``           6      3.9 mm round the east end of the south macro row for loads
+                                               150 um apart: the leaf runs from the south centre channel to the
+                                               band below the macros, and clock nets route on met3 and met4
+                                               only, whose vertical tracks in the channel the AHB bus takes
+``clock_eco_repeater_1_net11741``       5      2.5 mm of met3 and met4 in the upper tree
+nine signal nets, five of them in the   14     1.5 to 1.9 mm each, more than half of it on met1 and met2,
+replay crossbar                                behind a ``buf_12``, ``buf_16`` or ``clkbuf_16`` of the repairs
+one SRAM address net                    1      0.77 ns at ``addr1[7]``
+======================================  =====  ================================================================
+
+The repair on the loaded routes had passed every one of them: it judges the routes with the platform's layer resistance at the typical corner, and a long met1 or met2 route at ss_100C_1v60 comes out about twice as slow once extracted (``net11372``, 1.8 mm behind a ``buf_16``: 1.145 ns at its load against 0.353 ns at its driver).
+
+Changes to the repair stage (``flow/separator/eco.tcl``), each on the cause above:
+
+- Split on extracted slew: after the first extraction, each net with a load over 0.6 ns at ss gets a buffer half way from its driver to the centre of those loads, outside the macros, in front of the loads nearer to it than to the driver; a ``buf_8`` on a signal net and a ``clkbuf_16`` on a clock net, and two buffers, one for each half, on a clock net whose loads lie more than 400 um apart. The net's antenna diodes guarded its old route, so they are left unconnected for the finish stage, and the antenna rounds at the end guard the new routes. A second pass runs on the layout that the first routed and extracted.
+- Clock nets that the stage routes again may use met2 for their vertical wires.
+- Read detours: an SRAM read pin whose net runs through two or more long-wire repeaters to a single load within 50 um is joined to that load again. On a copy of the stage's database the incremental route then joined ``dout1[15]`` of slot 1's south macro to ``read_data[111]`` with 15 um of wire, where the detour ran to the macro's west end and back through eight repeaters.
+- Gate padding in the routed balance: a clock gate whose leaves all lie before the target takes the common part of their delay at its clock pin, as in the balance stage. Padded at the leaves alone, the gates stayed where they were while the split put 0.6 ns into the upper tree, and the path from ``res_ready`` into the formatter's gate ``_4932_`` missed setup by 0.70 ns (in the run before this one, stopped after its finish stage).
+- The delay cells that the balance may take out are followed through a clock gate that drives a single leaf: the latest core clock leaf, an SRAM write clock, kept a 0.53 ns delay cell of the balance stage in front of its gate.
+- Hold is repaired at a margin of 0.1 ns instead of 0.05 ns, and the antenna repair runs up to six rounds, the last four at a ratio margin of 10%: three rounds without a margin left two nets 2% and 84% over their side-area ratio in a trial of the split.
+
+The runs that led to these changes, all from the same detailed routes: the split alone put the core clock's target at 8.56 ns with 781 delay cells, and its finish stage read -0.702 ns of setup at the formatter's gate; a run that stopped in its balance on a cell that an earlier removal in the same chain had taken out (now skipped); and a trial that moved the output ports' drivers beside their pins, for the views' read-back, which stopped the next resizer call (RSZ-0074) because the incremental router could not rebuild the moved nets. That move is not in the flow.
+
+The repair stage's steps on this run:
+
+=====================================================  ====================================================================
+Step                                                   What it did
+=====================================================  ====================================================================
+slew and capacitance on the loaded routes              as before: 564 pins over the slew limit and 8 over capacitance
+clock nets over 0.6 ns on the loaded routes            5 ``clkbuf_16``, as before
+split, pass 1                                          50 nets over 0.6 ns at ss, 54 buffers (8 of them ``clkbuf_16`` on
+                                                       four clock nets), ``dout1[15]`` joined to its register with 8
+                                                       repeaters out; none over the limit after it
+split, pass 2                                          6 nets still over 0.6 ns, 7 buffers
+balance round 1                                        leaves 6.047 to 8.906 ns; target 8.294 ns; 13 cells out, 133 in at
+                                                       43 gates, 212 on the leaves (15 on ``ahb_hclk``)
+balance rounds 2 and 3                                 8.147 to 8.536 ns, then 8.192 to 8.481 ns; 22 out, 42 in; left at
+                                                       8.208 to 8.481 ns (0.273 ns), and ``ahb_hclk`` at 3.504 to 3.672 ns
+hold                                                   ``hold11697`` out (on a path 0.959 ns short of setup); 197 hold
+                                                       buffers in at the 0.1 ns margin
+antennas                                               40 nets, then 3, then none
+=====================================================  ====================================================================
+
+==========================================  =================  ==============================
+Figure                                      routed balance     this run
+==========================================  =================  ==============================
+cells after routing, with diodes            18,972             18,521
+cell area                                   181,353 um2        181,288 um2
+setup, ss_100C_1v60 (flow's figure)         +0.216 ns          +0.256 ns
+hold, ff_n40C_1v95 (flow's figure)          +0.039 ns          +0.036 ns
+setup and hold at sign-off                  +0.214, +0.038 ns  +0.257, +0.035 ns
+flat setup and hold (``make flat-timing``)  +0.041, +0.039 ns  +0.144, +0.036 ns
+flat skew, ss and ff (``make flat-skew``)   0.565, 0.288 ns    0.400, 0.254 ns
+core clock insertion, flat, ss and ff       7.99, 2.97 ns      8.19, 3.08 ns
+core_clk port registers around their mean   0.117 ns           0.097 ns
+ahb_hclk port registers around their mean   not recorded       0.090 ns
+clock-pin slew at tt_025C_1v80              none over 150 ps   125.2 ps at worst
+slew violations at ss_100C_1v60             87                 0 (worst 0.585 ns, an SRAM
+                                                               address pin)
+read registers in ``make power-ratio``      255 of 256         256 of 256
+power ratio, idle against full load         10.41%             11.68% (6.15 against 52.65 mW)
+half-cycle read stage at ss (estimate)      +2.84 ns           +4.84 ns
+==========================================  =================  ==============================
+
+``signoff run signoff/separator.toml -j 6 --record`` on this database gave SIGNOFF PASS, with all 30 checks passed, after the rows for electrical and the power ratio came out of ``signoff/pending``; the run before it, with the rows still in, failed only on the electrical row, under which nothing failed any more. ``make flat-timing``, ``make flat-skew``, ``make sram-margin``, ``make power-ratio`` and ``make check-macros-final`` passed on it. ``make views-readback`` still fails, on the outputs (0.8 to 3.5% late at ss, up to 4.9% at ff) and on ``core_rst_n``, ``scan_en`` and ``test_mode``, as before.
+
+.. code-block:: text
+
+   PASS  electrical   slew/func/ss_100C_1v60: 0 pins over; worst u_slot[2].u_slot_bank.u_bank0/u_macro/addr1[8] 0.5852 ns (at most 0.75)
+   PASS  clocks       port_skew/func/ss_100C_1v60/core_clk: 0.096767 ns (at most 0.5); 0 of 123 port registers over
+   PASS  antenna      0 nets break an antenna rule
+   SIGNOFF PASS separator: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Worst paths in the flow's report of the same database (``build/separator/reports/final.txt``), required and actual time in ns:
+
+.. code-block:: text
+
+   setup, core_clk, ss_100C_1v60
+   u_formatter/_4932_/GATE (sky130_fd_sc_hd__sdlclkp_4)                  18.01   17.75    0.26 (MET)
+   _378_/GATE (sky130_fd_sc_hd__sdlclkp_4)                               17.24   16.89    0.35 (MET)
+   u_slot_manager/state_q[8]$_DFFE_PN0P_/D (sky130_fd_sc_hd__sdfrtp_1)   18.91   18.43    0.48 (MET)
+   hold, core_clk, ff_n40C_1v95
+   u_slot_manager/slot_tag[1]$_DFFE_PP_/SCD (sky130_fd_sc_hd__sdfxtp_1)   2.97    3.01    0.04 (MET)
+   u_slot_manager/slot_tag[25]$_DFFE_PP_/SCD (sky130_fd_sc_hd__sdfxtp_1)  3.01    3.05    0.04 (MET)
+
+SRAM input margins beyond the 0.092 ns window (``make sram-margin``): ``addr0`` +0.397 and +0.102 ns, ``addr1`` +0.889 and +0.207 ns, ``din0`` +0.399 and +0.104 ns, ``csb0`` +0.663 and +0.117 ns, ``csb1`` +1.251 and +0.329 ns at ss_100C_1v60 and ff_n40C_1v95. The split made the core clock 0.2 ns later at ss than in the run before, and the gates' padding kept the gated enables in step with it.
+
+Timing rests on the SRAM's typical-only view, so the figures above are estimates. The repair stage does not repeat exactly from one run to the next (``release.rst``), so these figures are one draw of it; the clean rebuild of this commit is recorded in ``release.rst``.
+
 What remains
 ------------
 
-The clock tree now meets every clock check and the flat skew at both corners, and flat timing passes. Three items stay in ``signoff/pending``.
+On the step-by-step build of the split, the top signs off (SIGNOFF PASS, 30 passed), every class closed at its cause, and the project's own scripts pass except the views' read-back. The clean rebuild of the same commit decides whether the release signs off (``release.rst``). One item stays in ``signoff/pending``:
+
+- Views: outputs 0.8 to 3.5% late at ss in the Liberty views, and up to 4.9% at ff, against the 1% that ``make views-readback`` allows; ``core_rst_n`` under ``set_max_delay -ignore_clock_latency`` and ``scan_en`` and ``test_mode``, with input delays on both clocks, cannot be carried by a Liberty arc. The cause of the output misses is that ``write_timing_model`` lumps the net between the output's driver and its pin, which the block times as distributed, and the placer leaves those drivers a median 72 um from their pins. Two looks at it are recorded: a copy of the view with the port capacitance set to zero, whose outputs came out 2% early instead, and a move of the drivers beside their pins in the repair stage, which stopped the next resizer call (RSZ-0074) because the incremental router could not rebuild the moved nets. The move belongs before the global route, where the router routes the moved nets from the start; it was not run.
+
+The repair stage does not repeat exactly from one run to the next, from the same detailed routes. Its misses in the two clean rebuilds of the release commit lay within 0.1 ns of their limits, and its hold margin and antenna rounds were raised for that reason; how far apart two runs of the present stage come out has not been measured beyond the step-by-step build and the clean rebuild.
+
+State before the split
+~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree met every clock check and the flat skew at both corners, and flat timing passed. Three items stayed in ``signoff/pending``.
 
 - Electrical: 87 pins over the slew limit at ss, against 392 in the run before and 569 in the one before that (three runs at three causes: diode margins, then the trunk, then the repair on the loaded routes). Most lie on clock legs that the repair stage buffers once each: a net over 0.6 ns gets one ``clkbuf_16``, and a leg such as the one into ``clock_bound_49532`` (an ``ahb_hclk`` group buffer) stays at 1.6 ns with eleven diodes on it. A third attempt, on a copy of the repair stage and not in the flow, put a chain of ``clkbuf_16`` every 250 um on each leg longer than 250 um of the same five clock nets: 59 buffers, after which the core clock's leaves spread 3.1 ns (6.22 to 9.34 ns at ss) and the first balance round set its target at 9.03 ns, 1.1 ns later than in the run above, with 857 delay cells. The leg into ``clock_bound_49532`` was not among the legs over 250 um by its pins, and the copy stopped in its balance on an error of its own (a cell call on a missing driver), so it gave no sign-off figure. The legs that break the limit are long by their routes rather than by their pins, so the next step is to choose the legs and place their buffers by the routed wire, and to balance after them as now. About ten signal nets into and inside the replay crossbar, at 0.83 to 1.14 ns, were not traced.
 - Power ratio: 255 of 256 read registers. ``dout1[15]`` of slot 1's south macro still runs to the macro's west end and back to its register 7 um away, through eight repeaters. The straps were not its cause: the global router takes the gcells that the macro's top edge cuts as nearly closed to vertical wires, and this pin's gcell above is full. A blockage that keeps the repair's buffers out of the read strips' first rows, or a lower met4 adjustment over the read edges, was not tried.
 - Views: outputs 1 to 3.5% late in the Liberty views. On the read path of ``ahb_hrdata[0]`` the routed block sees 0.040 pF on the output buffer, a ``clkdlybuf4s15_1``, while the view gives the output pin a capacitance of 0.0247 pF, the net inside the block, which the reader adds to the external load; with that capacitance set to zero in a copy of the view, the output came out 2% early instead. The view lumps a net that the block sees as distributed, which matters most behind weak output drivers. Strong output buffers at the pins were not tried.
 
-State before the last run
-~~~~~~~~~~~~~~~~~~~~~~~~~
+State before the routed balance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Three attempts at the flat core-domain skew are recorded above: the tree builder alone (2.50 ns at ss in the first full pass), the designed tree with its balance on placement parasitics (1.15 ns), and a balance on routed parasitics (not routed, setup -1.21 ns). The cause that stands is the same for the skew, the port-register spread and most of the slew: the balance is made on placement parasitics, and the branches that detour around the SRAMs come out longer once routed. The next step is a tree whose long branches to the write strips run in the channels by construction, with their lengths matched, and a trunk buffered with clock buffers that the balance stage follows. The power grid's met4 straps over the south row's ``dout1`` pins are the cause of the two long read nets and of the power run's read-register count. Neither was run.

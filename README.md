@@ -4,7 +4,7 @@ The burst separator is a block of the receiver of a small-satellite 406 MHz sear
 
 ![Separator after routing](runs/separator_layout.png)
 
-**The block is not signed off.** The engine is signed off at its own level (SIGNOFF PASS). The top is routed to GDS at its frozen outline (45% over the whole design, a die of 5,819,934 um2 against the 5,825,000 um2 goal), and its last whole `signoff run` gave SIGNOFF OPEN: 29 checks pass, among them setup, hold, clocks, antenna, DRC, LVS, drop, goals, gate simulation, coverage and mutants. One class stays open in `signoff/pending`: electrical, with 87 pins over the 0.75 ns slew limit at ss_100C_1v60, on long legs of the clock tree to its group buffers and the antenna diodes on them. The clock checks, flat timing and the flat core-domain skew (0.565 ns at ss_100C_1v60 against 0.7 ns) now pass. The hand-off views read back with every input matching and outputs up to 3.5% late. Release 1.0 is commit `617f01a`, and it is not signed off. `signoff run --release` gives the engine SIGNOFF PASS and the top SIGNOFF FAIL on its open electrical class. `make signoff` from a clean checkout of that commit took the engine to SIGNOFF PASS again but did not reproduce the top: its repair stage left one antenna net, and a diode step after it left that net open, so the top's sign-off gave SIGNOFF FAIL on antenna, LVS, parasitics and routing, and also on hold (-0.023 ns at an AHB input) and the AHB port-register spread, which were not traced. The diode step has since been taken out, and no clean rebuild has run with that change (`runs/release.rst`). The release goes on from the step-by-step build of `617f01a`, whose figures the table gives; a clean rebuild of the commit before it (`4282c49`) reproduced every recorded figure. The figures below come from the whole sign-off runs recorded in `runs/separator_closure.rst` and from the project's own scripts on the same netlists. The RTL is frozen at commit `c541b2f` (see the specification, RTL freeze).
+**Sign-off state.** The engine is signed off at its own level (SIGNOFF PASS). The top is routed to GDS at its frozen outline (45% over the whole design, a die of 5,819,934 um2 against the 5,825,000 um2 goal). On the step-by-step build of commit `2710491` its whole `signoff run` gives SIGNOFF PASS with all 30 checks passed, among them setup, hold, clocks, electrical, antenna, DRC, LVS, drop, goals, gate simulation, coverage and mutants, and the project's own scripts pass (flat timing, flat core-domain skew, SRAM input margins, power ratio, scan shift, four-state), except the read-back of the hand-off views, whose outputs come out up to 3.5% late at ss_100C_1v60 (4.9% at ff_n40C_1v95), the one item left in `signoff/pending`. No clean rebuild of this commit had finished when these figures were written (`runs/release.rst`). Release 1.0 was commit `617f01a`, which is not signed off: `make signoff` from clean checkouts of it and of `343b158` failed on hold (-0.024 ns at an AHB input), the AHB port-register spread and one antenna net, and kept electrical open (`runs/release.rst`). The routing repair stage does not repeat exactly from run to run, so each build of it is one draw. The figures below come from the whole sign-off runs recorded in `runs/separator_closure.rst` and from the project's own scripts on the same netlists. The RTL is frozen at commit `c541b2f` (see the specification, RTL freeze).
 
 ## Targets and results
 
@@ -19,17 +19,17 @@ Each figure names the run that made it. Timing at the top rests on the SRAM's ty
 | Engine setup, every mode at ss_100C_1v60, 5% OCV | 0 ns | +1.437 ns (routed, extracted) | `signoff run signoff/engine.toml` (`runs/engine_back_end.rst`) |
 | Engine hold, every mode and corner | 0 ns | +0.098 ns | same run |
 | Engine static drop | 1% | 0.012% | same run |
-| Separator setup, ss_100C_1v60, 5% OCV (estimate) | 0 ns | +0.214 ns (routed, extracted; shift +4.82 ns in the flow's report) | `signoff run signoff/separator.toml` (`runs/separator_closure.rst`) |
-| Separator hold, ff_n40C_1v95 (estimate) | 0 ns | +0.038 ns, the SRAM inputs with their extra 0.092 ns of hold margin (+0.051 ns at the worst `din0` pin, `make sram-margin`) | same run |
-| Flat timing, both levels' netlists and parasitics | 0 ns | setup +0.041 ns, hold +0.039 ns | `make flat-timing` |
-| Core-domain skew, flat | 0.7 ns | 0.565 ns at ss_100C_1v60, 0.288 ns at ff_n40C_1v95 | `make flat-skew` |
-| Idle power | 15% of full load | 10.41%: 5.42 mW idle against 52.07 mW at full load, final netlists with typical parasitics, and the SRAMs 0.14 and 6.77 mW beside them; the run fails on its read-register count (255 of 256) | `make power-ratio` |
-| SRAM input hold, by pin class | 0.092 ns window | +0.052 ns (`addr0`), +0.051 ns (`din0`), +0.101 ns (`csb0`), +0.266 ns (`addr1`) and +0.377 ns (`csb1`) at ff_n40C_1v95 beyond the window | `make sram-margin` |
-| Flat clock arrival, core clock | | insertion 7.99 ns at ss_100C_1v60, 2.97 ns at ff_n40C_1v95 | `make flat-skew` |
+| Separator setup, ss_100C_1v60, 5% OCV (estimate) | 0 ns | +0.257 ns (routed, extracted; shift +4.84 ns in the flow's report) | `signoff run signoff/separator.toml` (`runs/separator_closure.rst`) |
+| Separator hold, ff_n40C_1v95 (estimate) | 0 ns | +0.035 ns, the SRAM inputs with their extra 0.092 ns of hold margin (+0.102 ns at the worst `addr0` pin, `make sram-margin`) | same run |
+| Flat timing, both levels' netlists and parasitics | 0 ns | setup +0.144 ns, hold +0.036 ns | `make flat-timing` |
+| Core-domain skew, flat | 0.7 ns | 0.400 ns at ss_100C_1v60, 0.254 ns at ff_n40C_1v95 | `make flat-skew` |
+| Idle power | 15% of full load | 11.68%: 6.15 mW idle against 52.65 mW at full load, final netlists with typical parasitics, all 256 read registers and 984 SRAM pins annotated, and the SRAMs 0.14 and 6.77 mW beside them | `make power-ratio` |
+| SRAM input hold, by pin class | 0.092 ns window | +0.102 ns (`addr0`), +0.104 ns (`din0`), +0.117 ns (`csb0`), +0.207 ns (`addr1`) and +0.329 ns (`csb1`) at ff_n40C_1v95 beyond the window | `make sram-margin` |
+| Flat clock arrival, core clock | | insertion 8.19 ns at ss_100C_1v60, 3.08 ns at ff_n40C_1v95 | `make flat-skew` |
 | Separator static drop | 2% | 0.29%, fed at the met5 pins on the west and east edges | `signoff run signoff/separator.toml` |
 | Outline | 3:2 at 45%, die at most 5,825,000 um2 | 2,926.98 x 1,952.96 um core, 44.95% over the whole design, die 5,819,934 um2 | `scripts/utilization.py`, `make check-floorplan` |
 | Engine cells | about 14,000 | 14,807 logic cells | `make synth-engine` |
-| Separator own cells | about 9,000 | 6,772 logic cells (18,972 cells with scan, tree, repair and diodes after routing) | `make synth-separator`, `make route-separator` |
+| Separator own cells | about 9,000 | 6,772 logic cells (18,521 cells with scan, tree, repair and diodes after routing) | `make synth-separator`, `make route-separator` |
 | Scan chains | 13, at most 1,000 each | 13 chains of 584, 450, 451 and 89 flip-flops, every position of every chain read at `scan_out` and at each flip-flop, no unknown | `make scan-shift` |
 | Control outputs after reset | never unknown | none unknown in three power-up orders, each reset alone and both together, with a segment, its record and AHB accesses, on the final netlists | `make four-state` |
 | RTL coverage | 90% | 99.1% of lines, 98.9% of branches | `signoff run --only coverage` |
