@@ -88,3 +88,27 @@ Step                        Result in the clean rebuild of 343b158
 
 Without the diode step the antenna net is no longer open, so routing, LVS and parasitics pass, and the other misses are those of the clean rebuild of 617f01a, within 0.02 ns. The detailed routes that both clean rebuilds and the step-by-step build gave the repair stage are the same file, byte for byte. The repair stage's first balance round measured the same leaves in all three (core clock 6.048 to 8.210 ns, target 7.904 ns, 517 cells in), and the runs part from its second round on (7.757 to 8.164 ns in the first clean rebuild, 7.768 to 8.232 ns in this one), so the stage does not repeat from one run to the next, and the step-by-step build of 617f01a is one draw of it. Its misses are each within 0.1 ns of a limit: the hold repair's margin of 0.05 ns does not cover what the antenna rounds after it change, and the ``ahb_hclk`` leaves begin the balance 1.48 ns apart, so that its three rounds end 0.23 ns apart with the port registers spread wider (not traced further).
 
+
+Commit 2710491
+--------------
+
+The repair stage with the split on extracted slew, the read detours taken out and the gates padded in the routed balance (``separator_closure.rst``), run as ``make signoff`` in a fresh clone from start to end: 1 h 56 min (1:55:59), peak 6.2 GB, beside a trial of the flow at 4 threads for most of its run. The separator's stages took 40 s (tree), 106 s (balance), 564 s (global route), 552 s (detailed route), 1,745 s (repair) and 43 s (finish).
+
+==========================  ==========================================================================
+Step                        Result in the clean rebuild of 2710491
+==========================  ==========================================================================
+``signoff-engine``          SIGNOFF PASS, 28 passed; not applicable: frozen, macros, rebuilt, levels,
+                            goals, faults
+``signoff-separator``       SIGNOFF PASS, 31 passed; not applicable: frozen, rebuilt, faults
+``check-macros-final``      PASS
+``scan-shift``              PASS: 13 chains, 6,562 flip-flops, 142,488 ``scan_out`` bits and 137,802
+                            flip-flop states compared, 0 wrong
+``four-state``              PASS in all three power-up orders
+``power-ratio``             PASS: 11.66% (6.14 against 52.65 mW), 256 of 256 read registers
+``flat-timing``             PASS: func setup +0.068 ns, hold +0.043 ns; shift setup +4.766 ns
+``flat-skew``               PASS: 0.597 ns at ss (insertion 8.390 ns), 0.241 ns at ff (3.075 ns)
+==========================  ==========================================================================
+
+``make signoff`` ended with "every step passed". The top's sign-off figures: setup +0.259 ns at ss_100C_1v60 (shift +4.766 ns), hold +0.043 ns at ff_n40C_1v95, no pin over the slew, capacitance or fanout limits (worst slew 0.583 ns at an SRAM address pin), no antenna net, no DRC violation, the port registers within 0.089 ns (``core_clk``) and 0.078 ns (``ahb_hclk``) of their mean at ss, a drop of 0.29%, 18,579 cells in 181,487 um2, and its record check passed against the figures of the step-by-step build. The repair stage's antenna repair needed five of its six rounds here (2, 6, 2 and 1 nets after the first four), where the step-by-step build needed two.
+
+The two builds of the commit part from the repair stage's second balance round on (core clock 8.144 to 8.537 ns against 8.147 to 8.536 ns), as before. The largest differences are in the flat clock figures at ss: the core-domain skew is 0.597 ns here against 0.400 ns in the step-by-step build, with 0.103 ns left to its limit, and the insertion 8.390 ns against 8.192 ns. The slack figures moved by less than 0.08 ns. The views' read-back is not a step of ``make signoff`` and was not run in the clone; on the step-by-step build it still fails on the outputs (``signoff/pending``).

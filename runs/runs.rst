@@ -29,6 +29,7 @@ routed balance            separator  sign-off         +0.214     0       +0.038 
 clean rebuild of 617f01a  both       sign-off         \-         \-      -0.023    0          \-     \-          ``release.rst``
 clean rebuild of 343b158  both       sign-off         +0.207     0       -0.024    0          0      181,330     ``release.rst``
 split on extracted slew   separator  sign-off         +0.257     0       +0.035    0          0      181,288     ``separator_closure.rst``
+clean rebuild of 2710491  both       sign-off         +0.259     0       +0.043    0          0      181,487     ``release.rst``
 ========================  =========  ===============  =========  ======  ========  =========  =====  ==========  ===========================
 
 The model's own evaluation runs are in ``model_sync_search.rst``.

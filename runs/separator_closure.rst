@@ -327,9 +327,9 @@ Timing rests on the SRAM's typical-only view, so the figures above are estimates
 What remains
 ------------
 
-On the step-by-step build of the split, the top signs off (SIGNOFF PASS, 30 passed), every class closed at its cause, and the project's own scripts pass except the views' read-back. The clean rebuild of the same commit decides whether the release signs off (``release.rst``). One item stays in ``signoff/pending``:
+On the step-by-step build of the split, the top signs off (SIGNOFF PASS, 30 passed), every class closed at its cause, and the project's own scripts pass except the views' read-back. ``make signoff`` from a clean checkout of the same commit, 2710491, gave SIGNOFF PASS at both levels and passed every step (``release.rst``). One item stays in ``signoff/pending``:
 
-- Views: outputs 0.8 to 3.5% late at ss in the Liberty views, and up to 4.9% at ff, against the 1% that ``make views-readback`` allows; ``core_rst_n`` under ``set_max_delay -ignore_clock_latency`` and ``scan_en`` and ``test_mode``, with input delays on both clocks, cannot be carried by a Liberty arc. The cause of the output misses is that ``write_timing_model`` lumps the net between the output's driver and its pin, which the block times as distributed, and the placer leaves those drivers a median 72 um from their pins. Two looks at it are recorded: a copy of the view with the port capacitance set to zero, whose outputs came out 2% early instead, and a move of the drivers beside their pins in the repair stage, which stopped the next resizer call (RSZ-0074) because the incremental router could not rebuild the moved nets. The move belongs before the global route, where the router routes the moved nets from the start; it was not run.
+- Views: outputs 0.8 to 3.5% late at ss in the Liberty views, and up to 4.9% at ff, against the 1% that ``make views-readback`` allows; ``core_rst_n`` under ``set_max_delay -ignore_clock_latency`` and ``scan_en`` and ``test_mode``, with input delays on both clocks, cannot be carried by a Liberty arc. The output misses are a near-constant offset, the same on the latest and the earliest arrival (``ahb_hrdata[0]`` +0.157 and +0.148 ns at ss). Three looks at them are recorded. A copy of the view with the output pin's capacitance set to zero came out 2% early instead. Moving the drivers beside their pins in the repair stage stopped the next resizer call (RSZ-0074), because the incremental router could not rebuild the moved nets. The same move before the global route, on a copy of the flow at 4 threads and not in it (81 drivers moved, to within about 20 um of their pins), brought the view's pin capacitance at ``ahb_hrdata[0]`` from 15.8 fF down to 2.2 fF, and the output still came out 0.157 ns late at ss (68 outputs over the limit, up to 3.9% at ss and 5.2% at ff; that copy also missed setup by 0.616 ns on its longer nets to the drivers). The lumped port net is therefore not the cause, and the cause is not found.
 
 The repair stage does not repeat exactly from one run to the next, from the same detailed routes. Its misses in the two clean rebuilds of the release commit lay within 0.1 ns of their limits, and its hold margin and antenna rounds were raised for that reason; how far apart two runs of the present stage come out has not been measured beyond the step-by-step build and the clean rebuild.
 
