@@ -112,3 +112,16 @@ Step                        Result in the clean rebuild of 2710491
 ``make signoff`` ended with "every step passed". The top's sign-off figures: setup +0.259 ns at ss_100C_1v60 (shift +4.766 ns), hold +0.043 ns at ff_n40C_1v95, no pin over the slew, capacitance or fanout limits (worst slew 0.583 ns at an SRAM address pin), no antenna net, no DRC violation, the port registers within 0.089 ns (``core_clk``) and 0.078 ns (``ahb_hclk``) of their mean at ss, a drop of 0.29%, 18,579 cells in 181,487 um2, and its record check passed against the figures of the step-by-step build. The repair stage's antenna repair needed five of its six rounds here (2, 6, 2 and 1 nets after the first four), where the step-by-step build needed two.
 
 The two builds of the commit part from the repair stage's second balance round on (core clock 8.144 to 8.537 ns against 8.147 to 8.536 ns), as before. The largest differences are in the flat clock figures at ss: the core-domain skew is 0.597 ns here against 0.400 ns in the step-by-step build, with 0.103 ns left to its limit, and the insertion 8.390 ns against 8.192 ns. The slack figures moved by less than 0.08 ns. The views' read-back is not a step of ``make signoff`` and was not run in the clone; on the step-by-step build it still fails on the outputs (``signoff/pending``).
+
+The release bars then ran on the clone's database, each level with its own ``--out``:
+
+==========================================================  ===========================================================
+Run                                                         Verdict
+==========================================================  ===========================================================
+``signoff run signoff/engine.toml --release -j 4``          SIGNOFF PASS, 28 passed; not applicable: frozen, macros,
+                                                            rebuilt, levels, goals, faults
+``signoff run signoff/separator.toml --release -j 8``       SIGNOFF PASS, 31 passed; not applicable: frozen, rebuilt,
+                                                            faults
+==========================================================  ===========================================================
+
+Commit 2710491 is the first that signs off under the release bars at both levels from a clean checkout. The views' read-back stays open beside it (``signoff/pending``).

@@ -4,7 +4,7 @@ The burst separator is a block of the receiver of a small-satellite 406 MHz sear
 
 ![Separator after routing](runs/separator_layout.png)
 
-**Sign-off state.** `make signoff` from a clean checkout of commit `2710491` gives SIGNOFF PASS at both levels, the engine with 28 checks passed and the top with 31, among them setup, hold, clocks, electrical, antenna, DRC, LVS, drop, goals, gate simulation, coverage, mutants and the record check, and every other step of it passes: the macro release check, scan shift, four-state, power ratio, flat timing and the flat core-domain skew (1 h 56 min, `runs/release.rst`). The top is routed to GDS at its frozen outline (45% over the whole design, a die of 5,819,934 um2 against the 5,825,000 um2 goal). One item stays open in `signoff/pending`, outside the sign-off classes: the read-back of the hand-off views (`make views-readback`, not a step of `make signoff`), whose outputs come out up to 3.5% late at ss_100C_1v60 and 4.9% at ff_n40C_1v95 against a 1% limit, for a cause not yet found. Release 1.0 was commit `617f01a`, which is not signed off: `make signoff` from clean checkouts of it and of `343b158` failed on hold (-0.024 ns at an AHB input), the AHB port-register spread and one antenna net, and kept electrical open. The routing repair stage does not repeat exactly from run to run, so each build of it is one draw; the table gives the step-by-step build of `2710491`, whose whole sign-off also passed (30 checks, the record check not applicable when recording), and the clean rebuild's figures are in `runs/release.rst`. The figures below come from the whole sign-off runs recorded in `runs/separator_closure.rst` and from the project's own scripts on the same netlists. The RTL is frozen at commit `c541b2f` (see the specification, RTL freeze).
+**Sign-off state.** `make signoff` from a clean checkout of commit `2710491` gives SIGNOFF PASS at both levels, the engine with 28 checks passed and the top with 31, among them setup, hold, clocks, electrical, antenna, DRC, LVS, drop, goals, gate simulation, coverage, mutants and the record check, and every other step of it passes: the macro release check, scan shift, four-state, power ratio, flat timing and the flat core-domain skew (1 h 56 min, `runs/release.rst`). `signoff run --release` on that build gives SIGNOFF PASS at both levels. The top is routed to GDS at its frozen outline (45% over the whole design, a die of 5,819,934 um2 against the 5,825,000 um2 goal). One item stays open in `signoff/pending`, outside the sign-off classes: the read-back of the hand-off views (`make views-readback`, not a step of `make signoff`), whose outputs come out up to 3.5% late at ss_100C_1v60 and 4.9% at ff_n40C_1v95 against a 1% limit, for a cause not yet found. Release 1.0 was commit `617f01a`, which is not signed off: `make signoff` from clean checkouts of it and of `343b158` failed on hold (-0.024 ns at an AHB input), the AHB port-register spread and one antenna net, and kept electrical open. The routing repair stage does not repeat exactly from run to run, so each build of it is one draw; the table gives the step-by-step build of `2710491`, whose whole sign-off also passed (30 checks, the record check not applicable when recording), and the clean rebuild's figures are in `runs/release.rst`. The figures below come from the whole sign-off runs recorded in `runs/separator_closure.rst` and from the project's own scripts on the same netlists. The RTL is frozen at commit `c541b2f` (see the specification, RTL freeze).
 
 ## Targets and results
 
