@@ -6,7 +6,7 @@ The burst separator is a hard block with its own outline, pins and supply straps
 Views
 -----
 
-``make views`` builds the hand-off views from the routed and extracted top (``build/separator/6_final.odb`` with its SPEF) into ``build/views/``. Each timing view is written by ``write_timing_model`` in an OpenROAD session that loads its own corner alone, from the constraints without their driving cell, with the engines' views of the same corner and the SRAM's typical view.
+``make views`` builds the hand-off views from the routed and extracted top (``build/separator/6_final.odb`` with its SPEF) into ``build/views/``. Each timing view is written by ``write_timing_model`` in an OpenROAD session that loads its own corner alone, from the constraints without their driving cell, with the engines' views of the same corner and the SRAM's typical view. The session sets the output loads to zero and reads the SPEF again before it writes the view, because each output arc carries its load in its own table.
 
 =====================  ==============================================================
 View                   Written from
@@ -22,25 +22,44 @@ View                   Written from
 ``separator.sdc``      constraints, functional and shift modes (``SIGNOFF_MODE``)
 =====================  ==============================================================
 
-The timing views are nominal: they carry no on-chip variation, so your chip-level timing must apply its own derates to their arcs.
+The timing views are nominal: they carry no on-chip variation, so your chip-level timing must apply its own derates to their arcs. A cell-delay derate scales the views' output arcs as it scales the block's own paths, but it leaves their setup and hold constraints as written. With the block's 5% derates kept on both sides, the read-back finds the views' input constraints optimistic by up to 0.54 ns at ss_100C_1v60 and 0.20 ns at ff_n40C_1v95, for setup and for hold alike, so keep that much margin at the block's inputs.
 
 View read-back
 ~~~~~~~~~~~~~~
 
-``make views-readback`` reads the LEF and each Liberty view back in a fresh OpenROAD session, as a chip would, and times the block's ports from the same SDC. Beside each figure it puts the routed block's own, timed from its database and SPEF at that corner, and it fails on a difference beyond 1% (at least 0.01 ns). The last run failed, and the views have these defects at each corner:
+``make views-readback`` reads the LEF and each Liberty view back in a fresh OpenROAD session, as a chip would, and times the block's ports from the same SDC, with the derates lifted on both sides. Beside each figure it puts the routed block's own, timed from its database and SPEF at that corner, and it fails on a difference beyond 1% (at least 0.01 ns). ``make views-readback-engine`` does the same for the engine's views. ``make views-readback-late`` passes only when the read-back fails on a copy of the engine's views whose ``rep_addr[0]`` arcs are 5% late. On the step-by-step build of commit 2710491, with the views written by the current scripts, both read-backs pass with these largest differences:
 
-============================  ===============  ===============  ===============
-Ports                         ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
-============================  ===============  ===============  ===============
-100 timed inputs              match            match            match
-82 outputs                    up to 0.157 ns   up to 0.098 ns   up to 0.073 ns
-                              late             late             late
-``core_rst_n``                not in the view  not in the view  not in the view
-``scan_en``, ``test_mode``    launch clock     launch clock     launch clock
-                              differs          differs          differs
-============================  ===============  ===============  ===============
+================================  ===============  ===============  ===============
+Ports                             ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
+================================  ===============  ===============  ===============
+separator, 100 timed inputs       0.000 ns         0.000 ns         0.000 ns
+separator, 82 outputs             0.007 ns         0.006 ns         0.004 ns
+engine, 115 timed inputs          0.000 ns         0.000 ns         0.000 ns
+engine, 50 outputs                0.001 ns         0.001 ns         0.001 ns
+================================  ===============  ===============  ===============
 
-The views give every output 0.8 to 3.5% more clock-to-output than the block at ss and up to 4.9% at ff (``ahb_hrdata`` about 0.16 ns at ss), which is pessimistic for setup and optimistic for hold at the chip, so add that much hold margin at the outputs until the cause is found. ``core_rst_n`` is bounded by ``set_max_delay -ignore_clock_latency`` in the block, which a Liberty arc cannot carry, and ``scan_en`` and ``test_mode`` have input delays on both clocks, which the view keys to one. The engine's own views, read back the same way (``make views-readback-engine``), match on every input and give outputs up to 0.04 ns late at ss.
+The read-back lists ``core_rst_n``, ``scan_en`` and ``test_mode`` as not compared, each with its reason, because no Liberty arc carries their constraints. ``ahb_htrans[0]`` is not connected inside the block, so neither side has a check on it.
+
+Ports outside the views
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Three inputs are constrained in the block by path exceptions that a Liberty arc cannot hold. ``core_rst_n`` has no input delay and is bounded by ``set_max_delay -ignore_clock_latency``. ``scan_en`` and ``test_mode`` have input delays on both clocks, and their paths into the other clock's registers are bounded by the clock-crossing ``set_max_delay -ignore_clock_latency``, while a Liberty setup arc is keyed to the capturing clock alone. Time these three at the chip on the block's netlist and parasitics (``separator.v`` and ``separator_*.spef``) in place of the view, and apply the block's own constraints at its pins:
+
+==========================  ==========  ==========================================  ==============================================
+Port                        Mode        Clock and input delay                       Exceptions
+==========================  ==========  ==========================================  ==============================================
+``core_rst_n``              both        none, asserted asynchronously               ``set_max_delay 12.5 -ignore_clock_latency``
+                                                                                    from the pin, ``set_false_path -hold`` from
+                                                                                    the pin
+``scan_en``, ``test_mode``  functional  ``core_clk`` 5.0 ns max and 0.0 ns min,     ``set_case_analysis 0``, and between the
+                                        and ``ahb_hclk`` 10.0 ns max and 0.0 ns     clocks in both directions ``set_max_delay
+                                        min with ``-add_delay``                     12.5 -ignore_clock_latency`` and
+                                                                                    ``set_false_path -hold``
+``scan_en``, ``test_mode``  shift       ``core_clk`` 20.0 ns max and 0.0 ns min,    ``set_case_analysis 1``, and the same
+                                        at a 50 ns period                           clock-crossing exceptions
+==========================  ==========  ==========================================  ==============================================
+
+The input delays count from the mean clock arrival at the block's registers, as do the other port budgets. If you keep the Liberty view for ``core_rst_n``, bound the chip's path to the pin so that the reset arrives no later than 11.37 ns at ss_100C_1v60, 11.87 ns at tt_025C_1v80 and 12.09 ns at ff_n40C_1v95 after its launch, which is the block's 12.5 ns less its own path to the synchronizer (the read-back's block figures, derates lifted).
 
 Pins and edges
 --------------

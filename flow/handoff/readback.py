@@ -159,6 +159,32 @@ def write_wrapper(path, level, declarations):
         out.write(f"  {level} u_block ({connections});\nendmodule\n")
 
 
+def scale_arcs(source_path, target_path, cell, port, factor, failures):
+    with open(source_path) as source:
+        lines = source.read().splitlines(keepends=True)
+    tables = ("cell_rise", "cell_fall", "rise_constraint", "fall_constraint")
+    stack = []
+    scaled = 0
+    for number, line in enumerate(lines):
+        group = re.match(r'^\s*(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{', line)
+        if group:
+            stack.append(group.groups())
+        inside = ("cell", cell) in stack and ("pin", port) in stack and stack[-1][0] in tables
+        values = re.match(r'^(\s*values\s*\(\s*")([^"]*)(".*)$', line, re.S)
+        if values and inside:
+            numbers = ",".join(f"{float(value) * factor:.5f}" for value in values.group(2).split(","))
+            lines[number] = values.group(1) + numbers + values.group(3)
+            scaled += 1
+        for _ in range(max(line.count("}") - line.count("{"), 0)):
+            if stack:
+                stack.pop()
+    if not scaled:
+        failures.add(f"{source_path}: no delay or check table for pin {port} of cell {cell}")
+    with open(target_path, "w") as target:
+        target.writelines(lines)
+    print(f"Wrote {target_path}, {scaled} tables of {port} scaled by {factor}")
+
+
 # Timing sessions
 def run_session(side, corner, args, environment, out, failures):
     figures = os.path.join(out, f"{side}_{corner}.txt")
@@ -255,11 +281,13 @@ def compare(corner, view, block, args, failures):
     for direction in ("input", "output"):
         for port in sorted(view["ports"][direction] & block["ports"][direction]):
             if not any(row[0] == direction and row[1] == port for row in rows):
-                lines.append(f"{port:<28} {direction:<6} {'-':<10} no check on either side")
+                status = f"not compared: {args.not_compared[port]}" if port in args.not_compared else "no check on either side"
+                lines.append(f"{port:<28} {direction:<6} {'-':<10} {status}")
     checks = {"input": ("setup", "hold"), "output": ("max", "min")}
     for (direction, port, clock) in sorted(rows):
         cells = []
         notes = []
+        reason = args.not_compared.get(port)
         for check in checks[direction]:
             key = (direction, port, clock, check)
             mine, theirs = view["figures"].get(key), block["figures"].get(key)
@@ -273,15 +301,19 @@ def compare(corner, view, block, args, failures):
             cells.append(f"{mine:8.3f} {theirs:8.3f} {difference:+7.3f}")
             if abs(difference) > limit:
                 notes.append(f"{check} off by {difference:+.3f} ns, limit {limit:.3f}")
-            if abs(difference) > abs(worst[0]):
+            if not reason and abs(difference) > abs(worst[0]):
                 worst = (difference, f"{port} {check} at {corner}")
             if view["launches"][key] != block["launches"][key]:
                 notes.append(f"{check} launched by {view['launches'][key]} in the view, {block['launches'][key]} in the block")
-        if notes:
+        if reason:
+            status = f"not compared: {reason}"
+        elif notes:
             problems += 1
             for note in notes:
                 failures.append(f"{corner}: {direction} {port} ({clock}): {note}")
-        status = "FAIL " + "; ".join(notes) if notes else "ok"
+            status = "FAIL " + "; ".join(notes)
+        else:
+            status = "ok"
         lines.append(f"{port:<28} {direction:<6} {clock:<10} {'  '.join(cells)}  {status}")
 
     header = (f"{'Port':<28} {'Side':<6} {'Clock':<10} "
@@ -311,9 +343,27 @@ def main():
     parser.add_argument("--derates", type=int, choices=(0, 1), default=1)
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--not-compared", action="append", default=[], metavar="PORT=REASON",
+                        help="a port that no Liberty arc can carry, listed with its reason and left out of the limit")
+    parser.add_argument("--scale-arc", metavar="PORT=FACTOR",
+                        help="read copies of the views with the tables of PORT's arcs scaled by FACTOR")
     args = parser.parse_args()
 
     failures = Failures()
+    reasons = {}
+    for entry in args.not_compared:
+        port, _, reason = entry.partition("=")
+        if not port or not reason.strip():
+            sys.exit(f"readback: --not-compared {entry} gives no PORT=REASON")
+        reasons[port] = reason.strip()
+    args.not_compared = reasons
+    scaled_port = None
+    if args.scale_arc:
+        scaled_port, _, factor = args.scale_arc.partition("=")
+        try:
+            scale_factor = float(factor)
+        except ValueError:
+            sys.exit(f"readback: --scale-arc {args.scale_arc} gives no PORT=FACTOR")
     corners = args.corners.split(",")
     for corner in corners:
         if corner not in CORNERS:
@@ -350,6 +400,11 @@ def main():
         if plain:
             print(f"Note: supply pins {', '.join(plain)} are {timing[plain[0]]['direction']} pins in {view}, not pg_pin groups")
     print(f"LEF: {len(lef)} pins, {len(lef) - len(signals)} of them supplies; netlist: {len(netlist)} ports")
+    for port in sorted(args.not_compared):
+        if port not in signals:
+            failures.add(f"port {port}, listed as not compared, is not a signal pin of {args.lef}")
+        else:
+            print(f"Not compared: {port}, {args.not_compared[port]}")
 
     # Check the antenna gate areas
     bare = sorted(name for name, pin in signals.items() if pin["direction"] == "input" and not pin["gate_area"])
@@ -366,13 +421,21 @@ def main():
     summary = []
     worst = (0.0, None)
     for corner in corners:
+        report = os.path.join(args.out, f"readback_{corner}.txt")
+        if os.path.exists(report):
+            os.remove(report)
+        view_path = per_corner(args.view, corner)
+        if scaled_port:
+            copy = os.path.join(args.out, f"scaled_{os.path.basename(view_path)}")
+            scale_arcs(view_path, copy, args.level, scaled_port, scale_factor, failures)
+            view_path = copy
         environment = {
             "READBACK_LEVEL": args.level,
             "READBACK_DERATES": str(args.derates),
             "READBACK_SDC": args.sdc,
             "READBACK_TECH_LEF": args.tech_lef,
             "READBACK_LEF": args.lef,
-            "READBACK_VIEW": per_corner(args.view, corner),
+            "READBACK_VIEW": view_path,
             "READBACK_WRAPPER": wrapper,
             "READBACK_KIT_LIB": args.kit_lib,
             "READBACK_BLOCK_LIBS": " ".join(per_corner(lib, corner) for lib in args.block_lib),
@@ -386,7 +449,6 @@ def main():
         table, problems, corner_worst = compare(corner, view, block, args, failures)
         if abs(corner_worst[0]) > abs(worst[0]):
             worst = corner_worst
-        report = os.path.join(args.out, f"readback_{corner}.txt")
         with open(report, "w") as out:
             out.write("\n".join(table) + "\n")
         print("\n".join(table))
@@ -395,10 +457,13 @@ def main():
 
     if worst[1]:
         print(f"Largest difference {worst[0]:+.3f} ns, {worst[1]}")
+    left_out = f"; not compared, carried by no Liberty arc: {', '.join(sorted(args.not_compared))}" if args.not_compared else ""
     if failures:
-        print(f"READBACK FAIL: {args.level}, {len(failures)} findings, rows out of limit by corner: {', '.join(summary) or 'none timed'}")
+        print(f"READBACK FAIL: {args.level}, {len(failures)} findings, rows out of limit by corner: "
+              f"{', '.join(summary) or 'none timed'}{left_out}")
         sys.exit(1)
-    print(f"READBACK PASS: {args.level}, {len(corners)} corners, every port within {args.tolerance:.0%} or {args.floor} ns")
+    print(f"READBACK PASS: {args.level}, {len(corners)} corners, every compared port within "
+          f"{args.tolerance:.0%} or {args.floor} ns{left_out}")
 
 
 if __name__ == "__main__":

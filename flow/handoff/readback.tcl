@@ -31,9 +31,10 @@ read_sdc $::env(READBACK_SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_clock_latency -source 0 [all_clocks]
 
-# Keep the derates on both sides
-# The chip derates the view's arcs as it does every cell. Lifting them on both
-# sides shows how far the view follows the block without on-chip variation.
+# Lift the derates unless asked to keep them
+# The views are written without derates. Kept on both sides, they scale each
+# output arc of the view as they do the block's path, but they leave the view's
+# setup and hold constraints as written, so every input differs by design.
 if {!$::env(READBACK_DERATES)} {
   unset_timing_derate
 }

@@ -24,6 +24,13 @@ read_sdc $views/separator_views.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_clock_latency -source 0 [all_clocks]
 
+# Drop the output loads and read the parasitics again
+# The timing that read_sdc starts reduces each port net with its set_load, and
+# write_timing_model keeps those reductions when it sets the loads aside, so
+# every output arc would count its load once in the arrival and again in the table.
+set_load 0 [all_outputs]
+read_spef -corner $corner $build/6_final.$corner.spef
+
 # Write the timing model and the abstract
 write_timing_model -library_name separator_$view_name -cell_name separator $views/separator_$view_name.lib.part
 file rename -force $views/separator_$view_name.lib.part $views/separator_$view_name.lib
