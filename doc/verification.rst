@@ -345,6 +345,8 @@ idle           0.43 mW     0.32 mW        5.40 mW     6.15 mW          0.14 mW
 
 On the final netlists with their typical parasitics, idle is 11.68% of full load (6.15 against 52.65 mW), and 10.59% with the SRAMs counted (step-by-step build of commit 2710491, ``runs/separator_closure.rst``). All 104 clock gates are closed in the idle window, and the idle figure is mostly the top's clock tree down to the gates, with its delay cells and the clock buffers of the repair stage's split, and the flip-flops that no gate stops; it rose from 4.85 mW before the routed balance and 5.42 mW before the split, which the run does not split by cell kind. Every pin takes its activity from the dump or from the clock that reaches it, all 984 SRAM pins do, and so do the D pins of all 256 read registers. On the netlists before the repair stage took out read detours, the run failed on this count: ``dout1[15]`` of slot 1's south macro reached its register through a chain of eight repeaters, where the check expects at most one buffer (255 of 256 found), and before that ``dout1[26]`` of the same macro did too (254). The windows are whole nanoseconds, and registers without a reset are unknown in the dump until first loaded, which OpenSTA counts as half a transition.
 
+OpenSTA's ``read_vcd`` misreads two kinds of value line. It takes an identifier code that begins with ``#`` on a vector or real value line for a timestamp and stops (``Error: stoll``), and it skips a real's value and reads its code as a token of its own, so a code that begins with ``b`` swallows the next token and one that begins with ``0``, ``1``, ``x``, ``z`` or ``u`` writes that value onto another variable. Icarus hands out the codes in order, so which variables get such codes changes with the netlists. ``flow/power/vcd_rewrite.sh`` therefore drops the SRAM model's real variables, which map to no pin, renames every code that begins with ``#``, escapes the scope names and stops on any line it does not recognise, and ``flow/power/vcd_audit.sh`` checks the result again before OpenSTA reads it. ``make power-vcd-check`` shows the fault and the cure on a generated case (``tests/cases/power_vcd_case.*``): ``read_vcd`` stops on the raw case, reads it with wrong activities once the ``#`` real is removed, and annotates all 20 pins with their expected activities once the case is rewritten. CI runs it.
+
 Project checks
 --------------
 
@@ -362,6 +364,11 @@ Check                                     Seen to fail on
 ``make views-readback``                   the engine's slow view with one input's setup raised by 0.5 ns, a view with one
                                           output arc removed, a missing view, an abstract without antenna areas, a two-
                                           second time-out, and a damaged figures line
+``make views-readback-late``              passes only when the read-back fails on a copy of the engine's views whose
+                                          ``rep_addr[0]`` tables are scaled by 1.05, at ss_100C_1v60 and ff_n40C_1v95;
+                                          a not-compared entry that names no pin of the block fails the read-back
+``make power-vcd-check``                  passes only when ``read_vcd`` stops on the raw generated case, the audit
+                                          rejects it, and the rewritten case reads with its expected activities
 ``scripts/memory_map.py``                 a copy of the placed DEF with one SRAM removed
 ``flow/handoff/gate_area.py``             an abstract whose inputs already carry gate areas
 ``make power-ratio``                      dumps without the SRAM scopes or the read registers' scopes, and the final

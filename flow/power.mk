@@ -1,6 +1,6 @@
 # Idle and full-load power
 
-.PHONY: power-ratio
+.PHONY: power-ratio power-vcd-check
 
 POWER_BUILD ?= $(BUILD)/power
 POWER_LIMIT ?= 0.15
@@ -80,11 +80,15 @@ $(POWER_BUILD)/replay.vvp: $(POWER_BUILD)/gate.hash
 		|| (tail -20 $(POWER_BUILD)/replay.build.log; echo "power: FAIL, replay build"; exit 1)
 
 # Window dumps
-# Both windows replay side by side, each from time zero to its end. The sed
-# escapes '/', '[' and ']' in the scope names, which the netlists' escaped
-# instance names carry and which OpenSTA would otherwise read as hierarchy and
-# bus delimiters.
-$(POWER_BUILD)/load.vcd $(POWER_BUILD)/idle.vcd &: $(POWER_BUILD)/replay.vvp $(POWER_BUILD)/workload.ports $(POWER_BUILD)/windows.txt
+# Both windows replay side by side, each from time zero to its end. The rewrite
+# escapes the scope names for OpenSTA, drops the real variables of the SRAM
+# model, whose value lines read_vcd misreads, and renames every identifier code
+# that begins with '#'. Icarus hands out the codes in order, so which variables
+# get such a code changes with the netlists.
+POWER_VCD_TOOLS := flow/power/vcd_rewrite.sh flow/power/vcd_rewrite.awk flow/power/vcd_audit.sh
+
+$(POWER_BUILD)/load.vcd $(POWER_BUILD)/idle.vcd &: $(POWER_BUILD)/replay.vvp $(POWER_BUILD)/workload.ports $(POWER_BUILD)/windows.txt \
+		$(POWER_VCD_TOOLS)
 	@rm -f $(POWER_BUILD)/load.vcd $(POWER_BUILD)/idle.vcd
 	@echo "power: replaying the load and idle windows"
 	@begin=$$(date +%s); \
@@ -110,8 +114,8 @@ $(POWER_BUILD)/load.vcd $(POWER_BUILD)/idle.vcd &: $(POWER_BUILD)/replay.vvp $(P
 		echo "power: $$window dump from $$first to $$last ps, $$(du -h $(POWER_BUILD)/$$window.raw.vcd | cut -f1)"; \
 		test "$$first" = "$$((start * 1000))" && test $$((end * 1000 - last)) -lt 12500 \
 			|| { echo "power: FAIL, the $$window dump does not span $$start to $$end ns"; exit 1; }; \
-		sed -E '1,/\$$enddefinitions/{/\$$scope/s/([][/])/\\\1/g}' $(POWER_BUILD)/$$window.raw.vcd \
-			> $(POWER_BUILD)/$$window.vcd && rm $(POWER_BUILD)/$$window.raw.vcd || exit 1; \
+		flow/power/vcd_rewrite.sh $(POWER_BUILD)/$$window.raw.vcd $(POWER_BUILD)/$$window.vcd \
+			&& rm $(POWER_BUILD)/$$window.raw.vcd || { echo "power: FAIL, $$window dump rewrite"; exit 1; }; \
 	done
 
 # Power at the typical corner
@@ -136,6 +140,9 @@ $(POWER_BUILD)/settings.txt: FORCE
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 $(POWER_BUILD)/power.txt: $(POWER_BUILD)/sta.hash $(POWER_BUILD)/settings.txt $(POWER_BUILD)/load.vcd $(POWER_BUILD)/idle.vcd
+	@for dump in $(POWER_BUILD)/load.vcd $(POWER_BUILD)/idle.vcd; do \
+		flow/power/vcd_audit.sh $$dump || { echo "power: FAIL, $$dump is not fit for read_vcd"; exit 1; }; \
+	done
 	@echo "power: OpenSTA on both windows"
 	set -o pipefail; POWER_REPORT=$@ POWER_LIMIT=$(POWER_LIMIT) POWER_MIN_SHARE=$(POWER_MIN_SHARE) \
 	POWER_TOP_NETLIST=$(POWER_TOP_NETLIST) POWER_ENGINE_NETLIST=$(POWER_ENGINE_NETLIST) \
@@ -150,3 +157,45 @@ $(POWER_BUILD)/power.txt: $(POWER_BUILD)/sta.hash $(POWER_BUILD)/settings.txt $(
 power-ratio: $(POWER_BUILD)/power.txt
 	@tail -1 $< | grep -q '^POWER RATIO PASS' || (tail -1 $<; exit 1)
 	@tail -1 $<
+
+# Dump reader check
+# The case holds a scalar, a vector and a real whose identifier codes begin with
+# '#', and a real whose code is b. OpenSTA must stop on the raw case, and with
+# the '#' real removed it must read the case without a message but with wrong
+# activities, because the b real takes the next timestamp as its code. After
+# the rewrite it must annotate all 20 pins (13 cell pins and 7 ports) with the
+# activities that the case was written with.
+POWER_VCD_CHECK ?= $(BUILD)/power_vcd_check
+POWER_VCD_CASE := tests/cases/power_vcd_case
+POWER_VCD_READ = POWER_CELL_LIB=$(TYPICAL_LIB) POWER_VCD_NETLIST=$(POWER_VCD_CASE).v POWER_VCD_PINS=20 \
+	timeout 60 sta -no_init -no_splash -threads 1 -exit $(POWER_VCD_CASE).tcl
+
+power-vcd-check: $(POWER_VCD_CASE).py $(POWER_VCD_CASE).v $(POWER_VCD_CASE).vcd $(POWER_VCD_CASE).tcl $(POWER_VCD_TOOLS)
+	@command -v sta > /dev/null || { echo "power-vcd-check: FAIL, no sta on PATH"; exit 1; }
+	@rm -rf $(POWER_VCD_CHECK) && mkdir -p $(POWER_VCD_CHECK)
+	@echo "power-vcd-check: regenerating the case"
+	@$(PYTHON) $(POWER_VCD_CASE).py --out $(POWER_VCD_CHECK)/case.vcd
+	@cmp $(POWER_VCD_CHECK)/case.vcd $(POWER_VCD_CASE).vcd \
+		|| { echo "power-vcd-check: FAIL, $(POWER_VCD_CASE).vcd differs from its generator"; exit 1; }
+	@echo "power-vcd-check: reading the raw case, which must stop"
+	@POWER_VCD=$(POWER_VCD_CASE).vcd $(POWER_VCD_READ) > $(POWER_VCD_CHECK)/raw.log 2>&1; status=$$?; \
+		cat $(POWER_VCD_CHECK)/raw.log; \
+		if [ $$status -eq 0 ] || ! grep -q '^VCD READ FAIL: .*stoll' $(POWER_VCD_CHECK)/raw.log; then \
+			echo "power-vcd-check: FAIL, the raw case did not stop read_vcd on a '#' code (status $$status)"; exit 1; fi
+	@echo "power-vcd-check: reading the case without its '#' real, which must give wrong activities"
+	@grep -v ' ##$$' $(POWER_VCD_CASE).vcd > $(POWER_VCD_CHECK)/no_hash_real.vcd
+	@POWER_VCD=$(POWER_VCD_CHECK)/no_hash_real.vcd $(POWER_VCD_READ) > $(POWER_VCD_CHECK)/no_hash_real.log 2>&1; status=$$?; \
+		cat $(POWER_VCD_CHECK)/no_hash_real.log; \
+		if [ $$status -eq 0 ] || ! grep -q '^Annotated 20 pin activities' $(POWER_VCD_CHECK)/no_hash_real.log \
+			|| ! grep -q '^VCD READ FAIL: .*expected' $(POWER_VCD_CHECK)/no_hash_real.log; then \
+			echo "power-vcd-check: FAIL, the b real did not shift the activities (status $$status)"; exit 1; fi
+	@echo "power-vcd-check: auditing the raw case, which must fail"
+	@flow/power/vcd_audit.sh $(POWER_VCD_CASE).vcd; status=$$?; \
+		test $$status -eq 1 || { echo "power-vcd-check: FAIL, the audit gave status $$status on the raw case"; exit 1; }
+	@echo "power-vcd-check: rewriting the case"
+	@flow/power/vcd_rewrite.sh $(POWER_VCD_CASE).vcd $(POWER_VCD_CHECK)/rewritten.vcd
+	@echo "power-vcd-check: reading the rewritten case"
+	@POWER_VCD=$(POWER_VCD_CHECK)/rewritten.vcd $(POWER_VCD_READ) 2>&1 | tee $(POWER_VCD_CHECK)/rewritten.log; status=$${PIPESTATUS[0]}; \
+		if [ $$status -ne 0 ] || ! grep -q '^VCD READ PASS' $(POWER_VCD_CHECK)/rewritten.log; then \
+			echo "power-vcd-check: FAIL, the rewritten case (status $$status)"; exit 1; fi
+	@echo "power-vcd-check: PASS"
