@@ -5,6 +5,9 @@ BUILD := build
 THREADS ?= 4
 PYTHON ?= python3
 
+# Date the SPEF files by the commit, so that two builds of it match exactly
+export SOURCE_DATE_EPOCH ?= $(shell git log -1 --format=%ct 2>/dev/null || echo 0)
+
 .PHONY: all model cases test bench ci signoff clean
 
 all: final-engine final-separator views
@@ -23,11 +26,13 @@ clean:
 
 # Sign-off
 # Rebuilds both levels to GDS, runs the sign-off command on the engine and then
-# on the top, and then the project's own scripts on the final netlists. It takes
-# hours, so it runs outside CI. Every step runs even after a failure, and the
+# on the top, then the project's own scripts on the final netlists, and last
+# writes the hand-off views and reads them back. It takes hours, so it runs
+# outside CI. Every step runs even after a failure, and the
 # target fails at the end if any did.
 SIGNOFF_CORES ?= 8
-SIGNOFF_STEPS := signoff-engine signoff-separator check-macros-final scan-shift four-state power-ratio flat-timing flat-skew
+SIGNOFF_STEPS := signoff-engine signoff-separator check-macros-final scan-shift four-state power-ratio flat-timing flat-skew \
+  views views-readback-engine views-readback
 
 .PHONY: $(SIGNOFF_STEPS)
 

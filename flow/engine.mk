@@ -110,7 +110,7 @@ FORCE:
 # the resizer's results depend on it, so a rerun at another count would give
 # another layout.
 BACK_END_THREADS := 8
-BACK_END_COMMON := $(ENGINE_COMMON) flow/engine/back_end.tcl
+BACK_END_COMMON := $(ENGINE_COMMON) flow/engine/back_end.tcl flow/common/spef.tcl
 
 .PHONY: cts-engine route-engine gds-engine views-engine final-engine picture-engine
 
@@ -159,7 +159,7 @@ ENGINE_VIEWS := $(ENGINE_BUILD)/engine.lef $(ENGINE_BUILD)/engine_ss.lib $(ENGIN
 # typical timing view, so the final stage and its slow and fast SPEF stay as
 # they are.
 $(ENGINE_BUILD)/typical.hash: $(ENGINE_BUILD)/6_final.odb FORCE
-	$(call content_hash,$(ENGINE_BUILD)/6_final.odb flow/engine/typical.tcl)
+	$(call content_hash,$(ENGINE_BUILD)/6_final.odb flow/engine/typical.tcl flow/common/spef.tcl)
 
 $(ENGINE_BUILD)/6_final.typical.spef: $(ENGINE_BUILD)/typical.hash
 	set -o pipefail; ENGINE_BUILD=$(ENGINE_BUILD) openroad -exit -no_splash -threads $(BACK_END_THREADS) \

@@ -107,7 +107,7 @@ FORCE:
 # the resizer's results depend on it.
 SEPARATOR_THREADS := 8
 ENGINE_FAST_VIEW ?= $(ENGINE_BUILD)/engine_ff.lib
-SEPARATOR_BACK_END := flow/separator/load.tcl flow/separator/regions.tcl flow/engine/back_end.tcl \
+SEPARATOR_BACK_END := flow/separator/load.tcl flow/separator/regions.tcl flow/engine/back_end.tcl flow/common/spef.tcl \
   flow/separator/separator.sdc $(SRAM_LIB) $(ENGINE_FAST_VIEW)
 
 .PHONY: cts-separator route-separator gds-separator final-separator picture-separator
@@ -132,8 +132,51 @@ $(eval $(call separator_back_end_stage,global_route,flow/separator/global_route.
   $(SEPARATOR_BUILD)/cts.odb flow/separator/global_route.tcl $(SEPARATOR_BACK_END)))
 $(eval $(call separator_back_end_stage,routed,flow/separator/detail_route.tcl,\
   $(SEPARATOR_BUILD)/global_route.odb flow/separator/detail_route.tcl $(SEPARATOR_BACK_END)))
-$(eval $(call separator_back_end_stage,eco,flow/separator/eco.tcl,\
-  $(SEPARATOR_BUILD)/routed.odb flow/separator/eco.tcl flow/separator/extract.tcl $(SEPARATOR_BACK_END)))
+
+# Routing repair
+# Each repair stage is a session of its own, and a stage whose result the next
+# one times is extracted in a second session, because extraction drops the
+# router's patches from the block. A stage that fails removes its database, so
+# that make never takes a half-made one for done.
+SEPARATOR_REPAIR := flow/separator/eco_common.tcl flow/separator/extract.tcl $(SEPARATOR_BACK_END)
+
+define separator_repair_stage
+$(SEPARATOR_BUILD)/$(1).hash: $(3) FORCE
+	$$(call separator_hash,$(3) $(SEPARATOR_REPAIR) $(ENGINE_LEF) $(ENGINE_LIB))
+
+$(SEPARATOR_BUILD)/$(1).odb: $(SEPARATOR_BUILD)/$(1).hash
+	@mkdir -p $(SEPARATOR_BUILD)/logs
+	@start=$$$$(date +%s); set -o pipefail; \
+	  $(SEPARATOR_ENV) SEPARATOR_BUILD=$(SEPARATOR_BUILD) ENGINE_FAST_LIB=$(ENGINE_FAST_VIEW) $(4) \
+	  openroad -exit -no_splash -threads $(SEPARATOR_THREADS) $(2) 2>&1 | tee $(SEPARATOR_BUILD)/logs/$(1).log; \
+	  status=$$$$?; \
+	  if [ $$$$status -eq 0 ] && [ "$(5)" = extract ]; then \
+	    $(SEPARATOR_ENV) SEPARATOR_BUILD=$(SEPARATOR_BUILD) ENGINE_FAST_LIB=$(ENGINE_FAST_VIEW) EXTRACT_STAGE=$(1) \
+	    openroad -exit -no_splash -threads $(SEPARATOR_THREADS) flow/separator/extract.tcl > $(SEPARATOR_BUILD)/logs/$(1)_extract.log 2>&1; \
+	    status=$$$$?; \
+	  fi; \
+	  echo "Stage $(1) took $$$$(( $$$$(date +%s) - start )) s" | tee -a $(SEPARATOR_BUILD)/logs/$(1).log; \
+	  if [ $$$$status -ne 0 ]; then rm -f $$@ $(SEPARATOR_BUILD)/$(1).slow.spef $(SEPARATOR_BUILD)/$(1).fast.spef; fi; \
+	  exit $$$$status
+endef
+
+$(eval $(call separator_repair_stage,eco_repaired,flow/separator/eco_repair.tcl,\
+  $(SEPARATOR_BUILD)/routed.odb flow/separator/eco_repair.tcl,,extract))
+$(eval $(call separator_repair_stage,eco_split_1,flow/separator/eco_split.tcl,\
+  $(SEPARATOR_BUILD)/eco_repaired.odb flow/separator/eco_split.tcl,SPLIT_PASS=1,extract))
+$(eval $(call separator_repair_stage,eco_split_2,flow/separator/eco_split.tcl,\
+  $(SEPARATOR_BUILD)/eco_split_1.odb flow/separator/eco_split.tcl,SPLIT_PASS=2,extract))
+$(eval $(call separator_repair_stage,eco_balanced_1,flow/separator/eco_balance.tcl,\
+  $(SEPARATOR_BUILD)/eco_split_2.odb flow/separator/eco_balance.tcl flow/separator/clock_balance.tcl,BALANCE_ROUND=1,extract))
+$(eval $(call separator_repair_stage,eco_balanced_2,flow/separator/eco_balance.tcl,\
+  $(SEPARATOR_BUILD)/eco_balanced_1.odb flow/separator/eco_balance.tcl flow/separator/clock_balance.tcl,BALANCE_ROUND=2,extract))
+$(eval $(call separator_repair_stage,eco_balanced_3,flow/separator/eco_balance.tcl,\
+  $(SEPARATOR_BUILD)/eco_balanced_2.odb flow/separator/eco_balance.tcl flow/separator/clock_balance.tcl,BALANCE_ROUND=3,extract))
+$(eval $(call separator_repair_stage,eco_hold,flow/separator/eco_hold.tcl,\
+  $(SEPARATOR_BUILD)/eco_balanced_3.odb flow/separator/eco_hold.tcl flow/separator/clock_balance.tcl,,))
+$(eval $(call separator_repair_stage,eco,flow/separator/eco_antennas.tcl,\
+  $(SEPARATOR_BUILD)/eco_hold.odb flow/separator/eco_antennas.tcl,,))
+
 $(eval $(call separator_back_end_stage,6_final,flow/separator/finish.tcl,\
   $(SEPARATOR_BUILD)/eco.odb flow/separator/finish.tcl $(SEPARATOR_BACK_END)))
 

@@ -1,5 +1,6 @@
 # Engine back-end procedures
 
+source flow/common/spef.tcl
 set calibre_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 set platform_rules $::platform/rcx_patterns.rules
 
@@ -89,7 +90,7 @@ proc extract_calibre {spef_prefix} {
   define_process_corner -ext_model_index 0 X
   foreach corner {slow fast} rules {max min} {
     extract_parasitics -ext_model_file $::calibre_rules.$rules.calibre
-    write_spef $spef_prefix.$corner.spef
+    write_build_spef $spef_prefix.$corner.spef
     read_spef -corner $corner $spef_prefix.$corner.spef
     puts "Extracted the $corner corner with the $rules rules into $spef_prefix.$corner.spef"
   }

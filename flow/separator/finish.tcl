@@ -64,5 +64,5 @@ report_back_end final
 
 # Extract the typical corner for the power figures
 extract_parasitics -ext_model_file $::calibre_rules.nom.calibre
-write_spef $build/6_final.typical.spef
+write_build_spef $build/6_final.typical.spef
 puts "Extracted the typical corner with the nom rules into $build/6_final.typical.spef"
