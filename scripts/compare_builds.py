@@ -57,6 +57,7 @@ def main():
         if missing:
             lines.append(f"{name:36s} MISSING {' '.join(missing)}")
             failures += 1
+            print(lines[-1], flush=True)
             continue
         first, second = (digest(path) for path in paths)
         if first == second:
