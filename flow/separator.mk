@@ -173,9 +173,15 @@ $(eval $(call separator_repair_stage,eco_balanced_2,flow/separator/eco_balance.t
 $(eval $(call separator_repair_stage,eco_balanced_3,flow/separator/eco_balance.tcl,\
   $(SEPARATOR_BUILD)/eco_balanced_2.odb flow/separator/eco_balance.tcl flow/separator/clock_balance.tcl,BALANCE_ROUND=3,extract))
 $(eval $(call separator_repair_stage,eco_hold,flow/separator/eco_hold.tcl,\
-  $(SEPARATOR_BUILD)/eco_balanced_3.odb flow/separator/eco_hold.tcl flow/separator/clock_balance.tcl,,))
+  $(SEPARATOR_BUILD)/eco_balanced_3.odb flow/separator/eco_hold.tcl flow/separator/clock_balance.tcl,,extract))
+$(eval $(call separator_repair_stage,eco_split_3,flow/separator/eco_split.tcl,\
+  $(SEPARATOR_BUILD)/eco_hold.odb flow/separator/eco_split.tcl,SPLIT_PASS=3,extract))
+$(eval $(call separator_repair_stage,eco_antennas,flow/separator/eco_antennas.tcl,\
+  $(SEPARATOR_BUILD)/eco_split_3.odb flow/separator/eco_antennas.tcl,ANTENNA_PASS=1,extract))
+$(eval $(call separator_repair_stage,eco_split_4,flow/separator/eco_split.tcl,\
+  $(SEPARATOR_BUILD)/eco_antennas.odb flow/separator/eco_split.tcl,SPLIT_PASS=4,))
 $(eval $(call separator_repair_stage,eco,flow/separator/eco_antennas.tcl,\
-  $(SEPARATOR_BUILD)/eco_hold.odb flow/separator/eco_antennas.tcl,,))
+  $(SEPARATOR_BUILD)/eco_split_4.odb flow/separator/eco_antennas.tcl,ANTENNA_PASS=2,))
 
 $(eval $(call separator_back_end_stage,6_final,flow/separator/finish.tcl,\
   $(SEPARATOR_BUILD)/eco.odb flow/separator/finish.tcl $(SEPARATOR_BACK_END)))

@@ -23,16 +23,16 @@ separator,bench_load_end_ns,39356
 separator,bench_load_start_ns,26769
 separator,bench_pass_cycles,2081
 separator,bench_separation_cycles,12476
-separator,cell_area_um2,181288
+separator,cell_area_um2,182803
 separator,core_area_um2,5.71627e+06
 separator,die_area_um2,5.81993e+06
-separator,excepted_endpoints,526
+separator,excepted_endpoints,522
 separator,exceptions,10
-separator,hold_slack_ns,0.035208
+separator,hold_slack_ns,0.016001
 separator,max_delays_ns,12.5
 separator,period_ns,12.5
-separator,power_mw,92.9965
-separator,setup_slack_ns,0.257456
+separator,power_mw,93.5682
+separator,setup_slack_ns,0.239655
 separator,synth_cells,7065
-separator,timed_endpoints,9518
-separator,wire_length_um,1.85559e+06
+separator,timed_endpoints,9516
+separator,wire_length_um,1.84948e+06

@@ -23,7 +23,7 @@ use_mode func
 puts [format "eco: hold before the repair %.3f ns (func), %.3f ns (shift) at the fast corner" $hold_before $hold_shift]
 
 # Repair hold on the balanced layout
-# The margin covers what the antenna stage after it changes: at 0.05 ns, two
+# The margin covers what the last split and the antenna stage change: at 0.05 ns, two
 # clean rebuilds of the flow before the split missed hold at ff by 0.024 ns,
 # from ahb_hwdata[21] into held_data[21].
 set hold_margin 0.1

@@ -2,7 +2,7 @@
 
 source flow/separator/eco_common.tcl
 set split_pass $::env(SPLIT_PASS)
-set input [expr {$split_pass == 1 ? "eco_repaired" : "eco_split_[expr {$split_pass - 1}]"}]
+set input [dict get {1 eco_repaired 2 eco_split_1 3 eco_hold 4 eco_antennas} $split_pass]
 read_repair_stage $input 1
 set block [ord::get_db_block]
 puts "eco: [sta::max_slew_violation_count] pins over the slew limit on $input"
@@ -18,10 +18,14 @@ puts "eco: [sta::max_slew_violation_count] pins over the slew limit on $input"
 # clkbuf_16 on a clock net, half way from its driver to the centre of those
 # loads and outside the macros, in front of the loads nearer to it than to the
 # driver. The net's antenna diodes guarded its old route and are left
-# unconnected for the finish stage; the repair at the end of this stage guards
-# the new routes. A second pass, on the layout that the first routed and
-# extracted, takes the nets that are still over. The balance below times the
-# clock buffers.
+# unconnected for the finish stage, and the antenna stage guards the new
+# routes. A second pass, on the layout that the first routed and extracted,
+# takes the nets that are still over, and the balance stages time the clock
+# buffers. A third pass follows the hold repair, whose new routes took three
+# nets of a clean build from 0.46 to 0.56 ns up to 0.79 to 0.86 ns at ss: an
+# o21ai_0 whose net grew from 23 to 53 um round the legalized hold buffers, an
+# SRAM address net and a buf_12 leg of 1.4 mm with 29 diodes. A fourth pass
+# follows the antenna repair, whose diodes slow some long nets.
 set split_threshold 0.6
 proc macro_boxes {} {
   set boxes {}
