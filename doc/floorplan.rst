@@ -226,8 +226,8 @@ The top's back end follows the engine's: one OpenROAD script for each stage, a d
 Target                     Stage                                       Result
 =========================  ==========================================  ========================================
 ``make cts-separator``     ``flow/separator/cts.tcl``                  ``build/separator/cts.odb``
-``make route-separator``   ``global_route.tcl``, ``detail_route.tcl``  ``global_route.odb``, ``routed.odb``,
-                           ``eco.tcl``, ``finish.tcl``                 ``eco.odb``, ``6_final.odb``, ``.def``,
+``make route-separator``   ``global_route.tcl``, ``detail_route.tcl``  ``global_route.odb``, ``routed.odb``
+                           the repair stages below, ``finish.tcl``     ``eco.odb``, ``6_final.odb``, ``.def``,
                                                                        ``.v`` and SPEF at three corners
 ``make gds-separator``     ``flow/engine/gds.py``                      ``build/separator/6_final.gds``
 ``make final-separator``   all of the above                            the GDS
@@ -266,15 +266,32 @@ Routing
 
 Global routing uses the engine's layer adjustments, after the clock nets' non-default rules are taken off. Where the router meets congestion it drops those rules one net at a time with a full round of congestion iterations after each. The rows that stop short of every SRAM edge (see the macro rows above) are what keeps the global route free of overflow. After each repair the design is routed again from the start, because the incremental route after the first repair ran its maze router for over half an hour without finishing. ``repair_design`` takes a slew margin of 30% and a capacitance margin of 20%, which leaves room for the antenna diodes, and detailed routing repairs antennas in up to four rounds with a ratio margin of 30%. A margin of 50% put in 7,700 diodes, up to 86 on one net, which broke the slew limit.
 
-The routing repair stage (``eco.tcl``) moves any cell that still abuts an engine after routing and routes its nets again. It then works in five steps, each followed by an incremental route of the nets whose cells were added, moved or resized. The clock nets that it routes again may use met2 for their vertical wires, because the AHB bus takes met4 in the south centre channel, where an ``ahb_hclk`` leaf to the band below the macros otherwise ran 3.9 mm round the east end of the macro row.
+The routing repair runs as eleven stages, each an OpenROAD session of its own that reads the database of the one before and ends with an incremental route of the nets whose cells were added, moved or resized. A stage whose result the next one times is extracted in a second session (``flow/separator/extract.tcl``), because extraction drops the router's patches from the block and a later detailed route stops on them (DRT-1010), and the next stage reads that SPEF. The shared procedures are in ``flow/separator/eco_common.tcl``. The clock nets that the repair routes again may use met2 for their vertical wires, because the AHB bus takes met4 in the south centre channel, where an ``ahb_hclk`` leaf to the band below the macros otherwise ran 3.9 mm round the east end of the macro row.
+
+===================  ====================  ======================  =========
+Stage                Script                Database                Extracted
+===================  ====================  ======================  =========
+repair               ``eco_repair.tcl``    ``eco_repaired.odb``    yes
+split, two passes    ``eco_split.tcl``     ``eco_split_1.odb``,    yes
+                                           ``eco_split_2.odb``
+balance, 3 rounds    ``eco_balance.tcl``   ``eco_balanced_1.odb``  yes
+                                           to ``_3.odb``
+hold                 ``eco_hold.tcl``      ``eco_hold.odb``        yes
+split, third pass    ``eco_split.tcl``     ``eco_split_3.odb``     yes
+antennas             ``eco_antennas.tcl``  ``eco_antennas.odb``    yes
+split, fourth pass   ``eco_split.tcl``     ``eco_split_4.odb``     no
+antennas, no margin  ``eco_antennas.tcl``  ``eco.odb``             no
+===================  ====================  ======================  =========
+
+In one session the repair did not repeat from run to run: the incremental global route of the first balance round gave 10 of its 1,328 nets other guides in two runs from the same database, with the same placement and connections, while a fresh session on the database before it repeated exactly (``runs/repeatability.rst``). Each step is therefore a session of its own. The repair stage first moves any cell that still abuts an engine after routing and routes its nets again, and the stages then work as follows.
 
 - Slew and capacitance. The global route stage repairs on its first routes and then routes again from the start, and some nets come out several times longer than their pins need: ``read_data[163]`` ran 2.5 mm for 386 um between its pins. The resizer ignores extracted parasitics at this point (EST-0027), so the nets are estimated from the routes that the incremental route loads, and ``repair_design`` mends the signal nets. Every clock net still over 0.6 ns of slew at ss gets a ``clkbuf_16``, half way along a leg with one load, or in front of the half of its loads that lie farthest from the driver.
-- Split on extracted slew. The layout is extracted, and each net with a load over 0.6 ns of slew at ss gets a buffer half way from its driver to the centre of those loads, outside the macros, in front of the loads nearer to it than to the driver: a ``buf_8`` on a signal net, a ``clkbuf_16`` on a clock net, and one for each half of the loads on a clock net whose loads lie more than 400 um apart. The estimates of the step before use the platform's typical layer resistance, and long routes on met1 and met2 come out about twice as slow once extracted at ss. The net's antenna diodes are left unconnected. A second pass takes the nets still over. The same step joins an SRAM read pin to its single load within 50 um again where its net runs through two or more long-wire repeaters, which is how ``dout1[15]`` of slot 1's south macro lost its detour.
-- Clock balance on the extracted layout, in three rounds, each extracted in an OpenROAD session of its own (``flow/separator/extract.tcl``), because extraction drops the router's patches from the block and a later detailed route stops on them (DRT-1010). In the first round every leaf buffer whose sinks see more than 0.2 ns of slew at ss goes up one size. The target is the latest arrival that the leaves can reach with the delay cells in front of their leaf buffer taken out; such a cell comes out of a leaf that lies past the target by at least its delay, and the early leaves get delay cells (``clkdlybuf4s50_1``, ``clkdlybuf4s25_1`` or ``clkbuf_2``, by the gap), each kind's delay read from the layout as the median of its kind. The chain of removable cells goes on through a clock gate that drives a single leaf. Before the leaves, a gate whose leaves all lie early takes their common delay at its clock pin, an outer gate before the gates inside it, so that its enable keeps its timing when the target moves.
-- Hold. A hold buffer of the global route stage on a path that misses setup comes out when the hold slack through it at ff, less its own delay, keeps the 0.1 ns margin; then hold is repaired in both modes with that margin, which covers what the antenna rounds change after it.
-- Antennas. Every net left over is repaired for up to six rounds, the first two without a ratio margin, so that only the nets that break the rule take diodes, and the last four at 10%. The stage fails if more nets break the rule than after routing. In the clean rebuilds of the release commit one net (``net11361``, into ``ahb_hrdata[27]``) stayed 15% over after three rounds without a margin.
+- Split on extracted slew. The layout is extracted, and each net with a load over 0.6 ns of slew at ss gets a buffer half way from its driver to the centre of those loads, outside the macros, in front of the loads nearer to it than to the driver: a ``buf_8`` on a signal net, a ``clkbuf_16`` on a clock net, and one for each half of the loads on a clock net whose loads lie more than 400 um apart. The estimates of the step before use the platform's typical layer resistance, and long routes on met1 and met2 come out about twice as slow once extracted at ss. The net's antenna diodes are left unconnected. A second pass takes the nets still over, and a third pass after the hold repair takes the nets that its new routes slowed (in a clean build an ``o21ai_0`` whose net grew from 23 to 53 um round the legalized hold buffers went from 0.56 to 0.86 ns). The first pass also joins an SRAM read pin to its single load within 50 um again where its net runs through two or more long-wire repeaters, which is how ``dout1[15]`` of slot 1's south macro lost its detour.
+- Clock balance on the extracted layout, in three rounds. In the first round every leaf buffer whose sinks see more than 0.2 ns of slew at ss goes up one size. The target is the latest arrival that the leaves can reach with the delay cells in front of their leaf buffer taken out; such a cell comes out of a leaf that lies past the target by at least its delay, and the early leaves get delay cells (``clkdlybuf4s50_1``, ``clkdlybuf4s25_1`` or ``clkbuf_2``, by the gap), each kind's delay read from the layout as the median of its kind. The chain of removable cells goes on through a clock gate that drives a single leaf. Before the leaves, a gate whose leaves all lie early takes their common delay at its clock pin, an outer gate before the gates inside it, so that its enable keeps its timing when the target moves.
+- Hold. A hold buffer of the global route stage on a path that misses setup comes out when the hold slack through it at ff, less its own delay, keeps the 0.1 ns margin; then hold is repaired in both modes with that margin, which covers what the third split pass and the antenna rounds change after it.
+- Antennas. Every net left over is repaired for up to six rounds, the first two without a ratio margin, so that only the nets that break the rule take diodes, and the last four at 10%. Those rounds also put diodes on nets within the margin, and in a clean build 11 of them took a 1.2 mm SRAM address net from 0.49 to 0.81 ns at ss, so a fourth split pass follows, and then up to three antenna rounds without a margin for the nets that it made. The stage fails if more nets break the rule than after routing, a count that the repair stage writes to ``reports/routed_antennas.txt``. In the clean rebuilds of the release commit one net (``net11361``, into ``ahb_hrdata[27]``) stayed 15% over after three rounds without a margin.
 
-The cells that the stage takes out (delay cells, hold buffers, long-wire repeaters and antenna diodes) are left unconnected, because the router crashed on a cell destroyed in its session (a segmentation fault in pin access), and the finish stage removes them; it stops on any other cell with no signal pin connected.
+The cells that the repair takes out (delay cells, hold buffers, long-wire repeaters and antenna diodes) are left unconnected, because the router crashed on a cell destroyed in its session (a segmentation fault in pin access), and the finish stage removes them; it stops on any other cell with no signal pin connected.
 
 Results after routing
 ~~~~~~~~~~~~~~~~~~~~~

@@ -276,7 +276,7 @@ A LEF that is not found costs only warnings in KLayout, so the script checks tha
 Views for the top
 ~~~~~~~~~~~~~~~~~
 
-``make views-engine`` writes ``build/engine/views.sdc``, a copy of the SDC without ``set_driving_cell``, because ``write_timing_model`` would otherwise count the clock port's driver into every arc. It then runs ``flow/engine/views.tcl`` once for each corner, in a session with that corner alone and its own SPEF. With both corners loaded, the fast view would take the slow corner's clock-to-output.
+``make views-engine`` writes ``build/engine/views.sdc``, a copy of the SDC without ``set_driving_cell``, because ``write_timing_model`` would otherwise count the clock port's driver into every arc. It then runs ``flow/engine/views.tcl`` once for each corner, in a session with that corner alone and its own SPEF. With both corners loaded, the fast view would take the slow corner's clock-to-output. The session sets the output loads to zero and reads the SPEF again before ``write_timing_model``, because the model keeps the port-load reductions of the first timing update and each output table would otherwise count the 10 fF load twice (``runs/views_readback.rst``).
 
 The case analysis on ``scan_en`` and ``test_mode`` is lifted in these sessions, so the views keep the shift arcs that the top's own modes need. The Liberty files have setup and hold on 115 inputs (the recovery and removal of ``rst_n`` become setup and hold) and a clock-to-output arc on all 50 outputs.
 

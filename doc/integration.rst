@@ -22,12 +22,12 @@ View                   Written from
 ``separator.sdc``      constraints, functional and shift modes (``SIGNOFF_MODE``)
 =====================  ==============================================================
 
-The timing views are nominal: they carry no on-chip variation, so your chip-level timing must apply its own derates to their arcs. A cell-delay derate scales the views' output arcs as it scales the block's own paths, but it leaves their setup and hold constraints as written. With the block's 5% derates kept on both sides, the read-back finds the views' input constraints optimistic by up to 0.54 ns at ss_100C_1v60 and 0.20 ns at ff_n40C_1v95, for setup and for hold alike, so keep that much margin at the block's inputs.
+The timing views are nominal: they carry no on-chip variation, so your chip-level timing must apply its own derates to their arcs. A cell-delay derate scales the views' output arcs as it scales the block's own paths, but it leaves their setup and hold constraints as written. With the block's 5% derates kept on both sides, the read-back found the views' input constraints optimistic by up to 0.54 ns at ss_100C_1v60 and 0.20 ns at ff_n40C_1v95 on the layout of commit 2710491, for setup and for hold alike, so keep that much margin at the block's inputs (``runs/views_readback.rst``; not measured on the release layout).
 
 View read-back
 ~~~~~~~~~~~~~~
 
-``make views-readback`` reads the LEF and each Liberty view back in a fresh OpenROAD session, as a chip would, and times the block's ports from the same SDC, with the derates lifted on both sides. Beside each figure it puts the routed block's own, timed from its database and SPEF at that corner, and it fails on a difference beyond 1% (at least 0.01 ns). ``make views-readback-engine`` does the same for the engine's views. ``make views-readback-late`` passes only when the read-back fails on a copy of the engine's views whose ``rep_addr[0]`` arcs are 5% late. On the step-by-step build of commit 2710491, with the views written by the current scripts, both read-backs pass with these largest differences:
+``make views-readback`` reads the LEF and each Liberty view back in a fresh OpenROAD session, as a chip would, and times the block's ports from the same SDC, with the derates lifted on both sides. Beside each figure it puts the routed block's own, timed from its database and SPEF at that corner, and it fails on a difference beyond 1% (at least 0.01 ns). ``make views-readback-engine`` does the same for the engine's views. ``make views-readback-late`` passes only when the read-back fails on a copy of the engine's views whose ``rep_addr[0]`` arcs are 5% late. In both clean runs of release 1.1 (``runs/release.rst``), both read-backs pass with these largest differences:
 
 ================================  ===============  ===============  ===============
 Ports                             ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95

@@ -369,6 +369,8 @@ Check                                     Seen to fail on
                                           a not-compared entry that names no pin of the block fails the read-back
 ``make power-vcd-check``                  passes only when ``read_vcd`` stops on the raw generated case, the audit
                                           rejects it, and the rewritten case reads with its expected activities
+``scripts/compare_builds.py``             the two clean builds of commit 2710491, whose repair ran in one session:
+                                          BUILDS DIFFER from ``eco_balanced_1.odb`` on, and in 53 of the top's figures
 ``scripts/memory_map.py``                 a copy of the placed DEF with one SRAM removed
 ``flow/handoff/gate_area.py``             an abstract whose inputs already carry gate areas
 ``make power-ratio``                      dumps without the SRAM scopes or the read registers' scopes, and the final

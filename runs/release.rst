@@ -125,3 +125,96 @@ Run                                                         Verdict
 ==========================================================  ===========================================================
 
 Commit 2710491 is the first that signs off under the release bars at both levels from a clean checkout. The views' read-back stays open beside it (``signoff/pending``).
+
+Commit 9085a8a, two clean runs
+------------------------------
+
+The repair as stages of their own, the views without the output loads counted twice and the power dumps rewritten, run as ``make signoff`` in two fresh clones side by side, each with ``build/`` an empty link and an empty ``HOME``: 1 h 53 min (1:52:47) and 1 h 51 min (1:50:49), peak 6.3 GB each. The separator's stages took 36 s (tree), 111 s (balance), 480 s (global route), 417 s (detailed route), 1,836 s (the eight repair stages) and 44 s (finish) in the first.
+
+``scripts/compare_builds.py`` on the two build folders found every result the same, byte for byte: the engine's GDS, netlist, DEF, three SPEF files and three views, every database of the top from ``routed.odb`` to ``eco.odb``, its GDS, netlist, DEF and three SPEF files, and its hand-off views. Both sign-off reports hold the same verdicts and the same figures at both levels, run times aside.
+
+==========================  ==========================================================================
+Step                        Result in both clean runs of 9085a8a
+==========================  ==========================================================================
+``signoff-engine``          SIGNOFF PASS, 28 passed; not applicable: frozen, macros, rebuilt, levels,
+                            goals, faults
+``signoff-separator``       SIGNOFF FAIL, 29 passed; failed: electrical (33 pins over 0.75 ns at ss
+                            on three nets, worst ``u_formatter/_3141_/A2`` 0.863 ns), record
+                            (``excepted_endpoints`` 522 against 526); not applicable: frozen,
+                            rebuilt, faults
+``check-macros-final``      PASS
+``scan-shift``              PASS: 13 chains, 6,562 flip-flops, 0 wrong
+``four-state``              PASS in all three power-up orders
+``power-ratio``             PASS: 12.51% (6.67 against 53.34 mW)
+``flat-timing``             PASS: func setup +0.091 ns, hold +0.017 ns; shift setup +5.819 ns
+``flat-skew``               PASS: 0.520 ns at ss (insertion 8.570 ns), 0.201 ns at ff (3.149 ns)
+``views``                   written
+``views-readback-engine``   PASS: every compared port within 0.001 ns
+``views-readback``          PASS: every compared port within 0.007 ns; ``core_rst_n``, ``scan_en`` and
+                            ``test_mode`` not compared
+==========================  ==========================================================================
+
+The three slow nets were each under 0.6 ns when the split ran and were slowed by the stages after it. The hold stage's new routes took ``u_formatter/_0671_``, an ``o21ai_0`` into one load, from 23 to 53 um and from 0.56 to 0.86 ns, and a ``buf_12`` leg of 1.45 mm with 29 diodes (``net8243``) from 0.46 to 0.79 ns. The antenna repair's rounds at a 10% margin put 11 diodes on a 1.24 mm SRAM address net (``addr1[8]`` of slot 2's north macro) and took it from 0.49 to 0.81 ns. The commit after it extracts the hold stage's result and runs a third split pass on it, and follows the antenna repair with a fourth split pass and a second antenna pass without a margin. On a copy of this build's balanced database, that tail left no pin over 0.75 ns at ss and no antenna net, with setup +0.252 ns and hold +0.016 ns in the flow's own report. The record check failed on a count that the new draw moved, so ``runs/signoff.csv`` was recorded again from the first run's build (``signoff run --record``).
+
+Release 1.1, commit 2113210 with its record in b48f240
+------------------------------------------------------
+
+The repair with its third and fourth split passes and the second antenna pass, run as ``make signoff`` in two fresh clones side by side, each with ``build/`` an empty link and an empty ``HOME``: 2 h 1 min (2:01:25) and 2 h 1 min (2:01:40), peak 6.3 GB each. The separator's stages took 29 s (tree), 106 s (balance), 565 s (global route), 469 s (detailed route), 2,128 s (the eleven repair stages) and 35 s (finish) in the first. ``scripts/compare_builds.py`` on the two build folders gave:
+
+.. code-block:: text
+
+   engine/6_final.gds                   same      ec33c22204677a8a
+   engine/6_final.slow.spef             same      5ab68c082f1e014a
+   engine/engine_ss.lib                 same      7dde883074f2b6f8
+   separator/routed.odb                 same      6b406a6c6a11ce6b
+   separator/eco_balanced_1.odb         same      3980be52dc2012bb
+   separator/eco.odb                    same      8f383c4ab334c75f
+   separator/6_final.gds                same      70001040270702db
+   separator/6_final.v                  same      45bc277d80d3be3e
+   separator/6_final.slow.spef          same      c55eb7fe7ccf3eae
+   views/separator_ss.lib               same      0517d26eaee51068
+   engine verdict same: PASS / PASS
+   engine figures: 92 of 92 the same (run times left out: rtl_simulation_s)
+   separator verdict same: FAIL / FAIL
+   separator figures: 100 of 100 the same (run times left out: rtl_simulation_s)
+   BUILDS MATCH
+
+==========================  ==========================================================================
+Step                        Result in both clean runs of 2113210
+==========================  ==========================================================================
+``signoff-engine``          SIGNOFF PASS, 28 passed; not applicable: frozen, macros, rebuilt, levels,
+                            goals, faults
+``signoff-separator``       SIGNOFF FAIL, 30 passed; failed: record (``excepted_endpoints`` 524
+                            against the 522 recorded from 9085a8a); not applicable: frozen,
+                            rebuilt, faults
+``check-macros-final``      PASS
+``scan-shift``              PASS: 13 chains, 6,562 flip-flops, 142,488 ``scan_out`` bits and 137,802
+                            flip-flop states compared, 0 wrong
+``four-state``              PASS in all three power-up orders
+``power-ratio``             PASS: 12.53% (6.68 against 53.35 mW), 984 of 984 SRAM pins and 256 of 256
+                            read registers from the dump
+``flat-timing``             PASS: func setup +0.111 ns, hold +0.016 ns; shift setup +5.815 ns
+``flat-skew``               PASS: 0.459 ns at ss (insertion 8.560 ns), 0.202 ns at ff (3.155 ns)
+``views``                   written
+``views-readback-engine``   PASS: every compared port within 0.001 ns at all three corners
+``views-readback``          PASS: every compared port within 0.007 ns; ``core_rst_n``, ``scan_en`` and
+                            ``test_mode`` not compared
+==========================  ==========================================================================
+
+The top's sign-off figures: setup +0.254 ns at ss_100C_1v60 (shift +5.813 ns), hold +0.015 ns at ff_n40C_1v95, no pin over the slew, capacitance or fanout limits (worst slew 0.602 ns at an SRAM address pin), no antenna net, no DRC violation, the port registers within 0.256 ns (``core_clk``) and 0.074 ns (``ahb_hclk``) of their mean at ss, a drop of 0.28%, 18,863 cells in 182,908 um2. The record check compares counts exactly, and the last two split passes moved the number of endpoints that the exceptions reach from 522 to 524, so ``runs/signoff.csv`` was recorded again from the first run's build (``signoff run --record``) and committed on its own, which changes no input of the build. With that file both builds were judged again:
+
+==================================================================  ===========================================================
+Run                                                                 Verdict
+==================================================================  ===========================================================
+first build, ``signoff run signoff/engine.toml --release -j 4``     SIGNOFF PASS, 28 passed; not applicable: frozen, macros,
+                                                                    rebuilt, levels, goals, faults
+first build, ``signoff run signoff/separator.toml --release -j 8``  SIGNOFF PASS, 31 passed; not applicable: frozen, rebuilt,
+                                                                    faults
+second build, ``signoff run signoff/separator.toml -j 4``           SIGNOFF PASS, 31 passed, the record
+                                                                    check among them; not applicable: frozen,
+                                                                    rebuilt, faults
+==================================================================  ===========================================================
+
+Each run had its own ``--out``, and they ran while the two ``make signoff`` runs finished their last steps. The engine's record check had passed in both ``make signoff`` runs, because its figures did not move. The SRAM input margins (``make sram-margin``, run on the first build after its ``make signoff``) are +0.102 ns (``addr0``), +0.096 ns (``din0``), +0.172 ns (``csb0``), +0.184 ns (``addr1``) and +0.325 ns (``csb1``) at ff_n40C_1v95 beyond the 0.092 ns window.
+
+Release 1.1 is commit b48f240: the build of 2113210, which is the same for every input, with the figures that its sign-off is held to.

@@ -30,6 +30,10 @@ clean rebuild of 617f01a  both       sign-off         \-         \-      -0.023 
 clean rebuild of 343b158  both       sign-off         +0.207     0       -0.024    0          0      181,330     ``release.rst``
 split on extracted slew   separator  sign-off         +0.257     0       +0.035    0          0      181,288     ``separator_closure.rst``
 clean rebuild of 2710491  both       sign-off         +0.259     0       +0.043    0          0      181,487     ``release.rst``
+views, loads not doubled  both       views            \-         \-      \-        \-         \-     \-          ``views_readback.rst``
+repair as stages, twice   separator  routing repair   \-         \-      \-        \-         \-     \-          ``repeatability.rst``
+clean runs of 9085a8a     both       sign-off         +0.240     0       +0.016    0          0      182,803     ``release.rst``
+release 1.1, 2113210      both       sign-off         +0.254     0       +0.015    0          0      182,908     ``release.rst``
 ========================  =========  ===============  =========  ======  ========  =========  =====  ==========  ===========================
 
 The model's own evaluation runs are in ``model_sync_search.rst``.

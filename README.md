@@ -4,38 +4,38 @@ The burst separator is a block of the receiver of a small-satellite 406 MHz sear
 
 ![Separator after routing](runs/separator_layout.png)
 
-**Sign-off state.** `make signoff` from a clean checkout of commit `2710491` gives SIGNOFF PASS at both levels, the engine with 28 checks passed and the top with 31, among them setup, hold, clocks, electrical, antenna, DRC, LVS, drop, goals, gate simulation, coverage, mutants and the record check, and every other step of it passes: the macro release check, scan shift, four-state, power ratio, flat timing and the flat core-domain skew (1 h 56 min, `runs/release.rst`). `signoff run --release` on that build gives SIGNOFF PASS at both levels. The top is routed to GDS at its frozen outline (45% over the whole design, a die of 5,819,934 um2 against the 5,825,000 um2 goal). One item stays open in `signoff/pending`, outside the sign-off classes: the read-back of the hand-off views (`make views-readback`, not a step of `make signoff`), whose outputs come out up to 3.5% late at ss_100C_1v60 and 4.9% at ff_n40C_1v95 against a 1% limit, for a cause not yet found. Release 1.0 was commit `617f01a`, which is not signed off: `make signoff` from clean checkouts of it and of `343b158` failed on hold (-0.024 ns at an AHB input), the AHB port-register spread and one antenna net, and kept electrical open. The routing repair stage does not repeat exactly from run to run, so each build of it is one draw; the table gives the step-by-step build of `2710491`, whose whole sign-off also passed (30 checks, the record check not applicable when recording), and the clean rebuild's figures are in `runs/release.rst`. The figures below come from the whole sign-off runs recorded in `runs/separator_closure.rst` and from the project's own scripts on the same netlists. The RTL is frozen at commit `c541b2f` (see the specification, RTL freeze).
+**Sign-off state.** Release 1.1 is commit `b48f240`, which records the sign-off figures of a clean build of `2113210` and changes no build input. Two `make signoff` runs from fresh clones of `2113210` gave the same GDS, netlists and SPEF at both levels and passed every step but the top's record check, which failed on a count that the new layout moved, and with the figures of `b48f240` both levels give SIGNOFF PASS on both builds (the engine with 28 checks, the top with 31) and `signoff run --release` passes at both levels (`runs/release.rst`). Nothing is pending in `signoff/pending`, every timing figure of the top rests on the SRAM's typical-only view, and release 1.0 at `617f01a` was not signed off.
 
 ## Targets and results
 
-Each figure names the run that made it. Timing at the top rests on the SRAM's typical-only model, derated by 10%, so those figures are estimates.
+Every figure comes from the first clean run of `2113210` (`runs/release.rst`, release 1.1) unless its row names another run. Timing at the top rests on the SRAM's typical-only model, derated by 10%, so those figures are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Pass length | 2,200 cycles | 2,081 cycles | testbench, `+test=workload` |
-| Full separation | 13,200 cycles | 12,476 cycles | testbench, `+test=workload` |
-| Replay latency, read address to sample | 4 cycles | 4 cycles | `make test`, replay unit bench |
-| Carrier loop delay | 10 cycles at most | 9 cycles | `make test`, loop unit bench |
-| Engine setup, every mode at ss_100C_1v60, 5% OCV | 0 ns | +1.437 ns (routed, extracted) | `signoff run signoff/engine.toml` (`runs/engine_back_end.rst`) |
-| Engine hold, every mode and corner | 0 ns | +0.098 ns | same run |
-| Engine static drop | 1% | 0.012% | same run |
-| Separator setup, ss_100C_1v60, 5% OCV (estimate) | 0 ns | +0.257 ns (routed, extracted; shift +4.84 ns in the flow's report) | `signoff run signoff/separator.toml` (`runs/separator_closure.rst`) |
-| Separator hold, ff_n40C_1v95 (estimate) | 0 ns | +0.035 ns, the SRAM inputs with their extra 0.092 ns of hold margin (+0.102 ns at the worst `addr0` pin, `make sram-margin`) | same run |
-| Flat timing, both levels' netlists and parasitics | 0 ns | setup +0.144 ns, hold +0.036 ns | `make flat-timing` |
-| Core-domain skew, flat | 0.7 ns | 0.400 ns at ss_100C_1v60, 0.254 ns at ff_n40C_1v95 | `make flat-skew` |
-| Idle power | 15% of full load | 11.68%: 6.15 mW idle against 52.65 mW at full load, final netlists with typical parasitics, all 256 read registers and 984 SRAM pins annotated, and the SRAMs 0.14 and 6.77 mW beside them | `make power-ratio` |
-| SRAM input hold, by pin class | 0.092 ns window | +0.102 ns (`addr0`), +0.104 ns (`din0`), +0.117 ns (`csb0`), +0.207 ns (`addr1`) and +0.329 ns (`csb1`) at ff_n40C_1v95 beyond the window | `make sram-margin` |
-| Flat clock arrival, core clock | | insertion 8.19 ns at ss_100C_1v60, 3.08 ns at ff_n40C_1v95 | `make flat-skew` |
-| Separator static drop | 2% | 0.29%, fed at the met5 pins on the west and east edges | `signoff run signoff/separator.toml` |
-| Outline | 3:2 at 45%, die at most 5,825,000 um2 | 2,926.98 x 1,952.96 um core, 44.95% over the whole design, die 5,819,934 um2 | `scripts/utilization.py`, `make check-floorplan` |
-| Engine cells | about 14,000 | 14,807 logic cells | `make synth-engine` |
-| Separator own cells | about 9,000 | 6,772 logic cells (18,521 cells with scan, tree, repair and diodes after routing) | `make synth-separator`, `make route-separator` |
-| Scan chains | 13, at most 1,000 each | 13 chains of 584, 450, 451 and 89 flip-flops, every position of every chain read at `scan_out` and at each flip-flop, no unknown | `make scan-shift` |
-| Control outputs after reset | never unknown | none unknown in three power-up orders, each reset alone and both together, with a segment, its record and AHB accesses, on the final netlists | `make four-state` |
-| RTL coverage | 90% | 99.1% of lines, 98.9% of branches | `signoff run --only coverage` |
-| Mutants caught | 85% and 70% | 28 of 30 and 19 of 20 at each level | `signoff run --only mutants` |
+| Pass length | 2,200 cycles | 2,081 cycles | `signoff-separator`, testbench `+test=workload` |
+| Full separation | 13,200 cycles | 12,476 cycles | same run |
+| Replay latency, read address to sample | 4 cycles | 4 cycles | `make test`, replay unit bench, in CI at the release commit (RTL, not part of `make signoff`) |
+| Carrier loop delay | 10 cycles at most | 9 cycles | `make test`, loop unit bench, in CI at the release commit |
+| Engine setup, every mode at ss_100C_1v60, 5% OCV | 0 ns | +1.437 ns (routed, extracted) | `signoff-engine` |
+| Engine hold, every mode and corner | 0 ns | +0.098 ns | `signoff-engine` |
+| Engine static drop | 1% | 0.0156% | `signoff-engine` |
+| Separator setup, ss_100C_1v60, 5% OCV (estimate) | 0 ns | +0.254 ns (routed, extracted; shift +5.813 ns) | `signoff-separator` |
+| Separator hold, ff_n40C_1v95 (estimate) | 0 ns | +0.015 ns, the SRAM inputs with their extra 0.092 ns of hold margin | `signoff-separator` |
+| SRAM input hold, by pin class | 0.092 ns window | +0.102 ns (`addr0`), +0.096 ns (`din0`), +0.172 ns (`csb0`), +0.184 ns (`addr1`) and +0.325 ns (`csb1`) at ff_n40C_1v95 beyond the window | `make sram-margin` on the same build, after `make signoff` |
+| Flat timing, both levels' netlists and parasitics | 0 ns | setup +0.111 ns, hold +0.016 ns (func); shift setup +5.815 ns | `flat-timing` |
+| Core-domain skew, flat | 0.7 ns | 0.459 ns at ss_100C_1v60 (insertion 8.56 ns), 0.202 ns at ff_n40C_1v95 (3.16 ns) | `flat-skew` |
+| Idle power | 15% of full load | 12.53%: 6.68 mW idle against 53.35 mW at full load, final netlists with typical parasitics, all 256 read registers and 984 SRAM pins annotated | `power-ratio` |
+| Views read-back | 1% | every compared port within 0.007 ns at the top and 0.001 ns in the engine, at all three corners; `core_rst_n`, `scan_en` and `test_mode` not compared, because no Liberty arc carries their constraints | `views-readback`, `views-readback-engine` |
+| Separator static drop | 2% | 0.28%, fed at the met5 pins on the west and east edges | `signoff-separator` |
+| Outline | 3:2 at 45%, die at most 5,825,000 um2 | 2,926.98 x 1,952.96 um core, 44.95% over the whole design, die 5,819,934 um2 | `signoff-separator` (die), `scripts/utilization.py` (utilization) |
+| Engine cells | about 14,000 | 14,825 logic cells | `signoff-engine` |
+| Separator own cells | about 9,000 | 6,772 logic cells (18,863 cells with scan, tree, repair and diodes after routing) | `signoff-separator` |
+| Scan chains | 13, at most 1,000 each | 13 chains of 584, 450, 451 and 89 flip-flops, every position of every chain read at `scan_out` and at each flip-flop, no unknown | `scan-shift` |
+| Control outputs after reset | never unknown | none unknown in three power-up orders, each reset alone and both together, with a segment, its record and AHB accesses, on the final netlists | `four-state` |
+| RTL coverage | 90% | 99.1% of lines, 98.9% of branches at the top, 99.6% and 99.3% in the engine | `signoff-separator` |
+| Mutants caught | 85% and 70% | 28 of 30 and 19 of 20 in the engine, 29 of 30 and 19 of 20 at the top | `signoff-engine`, `signoff-separator` |
 
-The reference model decodes 189 of 200 frames over 100 random collisions (`doc/model.rst`).
+The reference model decodes 189 of 200 frames over 100 random collisions (`doc/model.rst`, the model's own evaluation run).
 
 ## Tools
 
@@ -56,14 +56,17 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 | `make scan-shift`, `make four-state` | gate-level scan flush and four-state reset run of the final netlists |
 | `make flat-timing`, `make flat-skew` | both levels timed together, and the core clock's skew over both |
 | `make power-ratio` | idle and full-load standard-cell power at the typical corner, and their ratio |
+| `make power-vcd-check` | shows OpenSTA misreading a generated dump and reading it once the power step has rewritten it |
 | `make check-macros` | fails if a netlist holds a macro outside the kit's release list |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make check-macros-withdrawn` | shows the release check failing on a copy of the final netlist that keeps the withdrawn 1024x32 shape |
 | `make sram-margin` | hold and setup slack at every SRAM input pin, by pin class, on the routed top at ss and ff |
 | `make views-readback`, `make views-readback-engine` | reads the hand-off views back and compares their port timing with the routed block's |
-| `make signoff` | rebuilds both levels to GDS, runs `signoff run` on each and the project's own scripts; it takes hours and runs outside CI |
+| `make views-readback-late` | shows the read-back failing on a copy of the engine's views with one output arc 5% late |
+| `python3 scripts/compare_builds.py A B` | compares two build folders: the results of both levels byte for byte, and the sign-off verdicts and figures |
+| `make signoff` | rebuilds both levels to GDS, runs `signoff run` on each and the project's own scripts, then writes the hand-off views and reads them back; it takes about two hours and runs outside CI |
 
-The test command is `bash .ci/run`. It regenerates the cases, runs the unit benches, runs `signoff run` on the lock, design files, testbench, mutants and coverage of both levels, takes the engine through global placement, runs `signoff run --early` on both levels and checks the macro list and the floorplan.
+The test command is `bash .ci/run`. It regenerates the cases, runs the unit benches and the power step's dump check, runs `signoff run` on the lock, design files, testbench, mutants and coverage of both levels, takes the engine through global placement, runs `signoff run --early` on both levels and checks the macro list and the floorplan.
 
 ## Documents
 
