@@ -75,7 +75,12 @@ In relative terms the separator went from 3.8% at ss_100C_1v60 and 4.9% at ff_n4
 
 With ``READBACK_DERATES=1`` every output of both levels stays within 0.008 ns, but every input fails. A cell-delay derate scales the view's output arcs and leaves its setup and hold constraints as written, so the views are optimistic at the inputs by up to 0.54 ns at ss_100C_1v60 on the separator (``scan_in[11]``) and 0.35 ns on the engine (``scan_en``). That is a property of nominal views and is left as it is. The integration notes give the margin.
 
+Release runs
+------------
+
+``make signoff`` now writes the views and reads them back at both levels. In both clean builds of commit 2113210 (``release.rst``) both read-backs passed at all three corners, every compared port within 0.007 ns at the top and 0.001 ns in the engine, with the three ports above listed as not compared.
+
 Not checked
 -----------
 
-The back end, ``make views`` and ``make signoff`` were not run, and nothing under the main tree's ``build/`` was rewritten. The views were written by the same commands as the ``views`` and ``views-engine`` rules, run by hand on the copies. Every stage of the separator's back end hashes the engine's slow view, so rewriting the engine's views starts the separator's back end again from its floorplan. A plain OpenSTA session on the routed top, not the sign-off command, gave the same worst hold slack in each clock group with the new engine views as with the old ones (+0.04 ns for ``core_clk`` at ff_n40C_1v95), and hold through ``rep_addr`` fell from +0.20 to +0.19 ns. The views were not tried in a chip-level run.
+The runs before the release runs did not run the back end, ``make views`` or ``make signoff``, and rewrote nothing under the main tree's ``build/``. The views were written by the same commands as the ``views`` and ``views-engine`` rules, run by hand on the copies. Every stage of the separator's back end hashes the engine's slow view, so rewriting the engine's views starts the separator's back end again from its floorplan. A plain OpenSTA session on the routed top, not the sign-off command, gave the same worst hold slack in each clock group with the new engine views as with the old ones (+0.04 ns for ``core_clk`` at ff_n40C_1v95), and hold through ``rep_addr`` fell from +0.20 to +0.19 ns. The views were not tried in a chip-level run.
