@@ -121,3 +121,68 @@ The outline was frozen at 45% over the whole design, which narrows the core to 2
      - Detailed routing (no violations left) and the sign-off's DRC
 
 That reading could not check the power grid's straps in the margins, the write bus's composition, the AHB pin count or the engine's pins, because they lay outside those documents. These are covered by the global route and by ``make check-floorplan``.
+
+Core clock tree
+---------------
+
+The core clock tree of the clock tree section was read afresh before it was built, with only the specification at hand and the kit's Liberty and SRAM views to check its figures. Each finding is listed with what it changed and where it is checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 30 30 27
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - K1
+     - high
+     - Every port gate stands at its macro, so the tree above the gates reaches all four quadrants and keeps running when the block is idle: 36 ``clkbuf_16`` and about 7 pF of wire, 2.34 mW at tt_025C_1v80 by the reading's own estimate.
+     - None before the build. The idle figure is measured on the built tree by part (the power breakdown record), and a gate in front of each quadrant would be an RTL change after the freeze, which that table would have to call for.
+     - ``make power-ratio`` and ``make power-breakdown`` on the new tree
+   * - K2
+     - high
+     - A delay cell in front of a whole leaf net drives 0.05 to 0.08 pF: ``clkdlybuf4s25_1`` gives 1.25 ns and 1.04 ns of slew at 0.065 pF, and moves 0.22 ns for each extra 0.02 pF of wire, which routing adds after the balance.
+     - The first cell in front of a set of loads is a clock buffer at their centre, and each delay cell drives one clock buffer input. The section now says so.
+     - The balance stage's report, ``make tree-check`` and the clock slew of the sign-off run
+   * - K3
+     - high
+     - Padding every top sink to the engine's latest register (3.80 ns) leaves 0.30 ns of the 0.7 ns skew limit for what routing adds to the top's sinks.
+     - An engine counts as a leaf at its mean insertion delay, so the top's sinks are balanced to the middle of the engine's own spread. The section now says so.
+     - ``make flat-skew`` at ss_100C_1v60 and ff_n40C_1v95
+   * - K4
+     - medium
+     - The formatter's datapath gate drives 14 gates: 0.154 pF on an ``sdlclkp_4`` gives 0.87 ns and 0.71 ns of slew, and no delay cell can be padded there.
+     - Below every gate the loads are split into groups of at most 16 within 150 um behind clock buffers, gates counted as loads, and a gate whose loads spread over more than 450 um drives them through a ``clkbuf_16`` beside it.
+     - The tree stage's report and the clock slew of the sign-off run
+   * - K5
+     - medium
+     - The wire from each engine gate to its engine's clock pin was not in the budget, and at 600 um it gives 0.68 ns of slew at the pin, against the 0.3 ns at which the engine's insertion delay was measured.
+     - The placed engine gates stand 100 and 170 um from their engines' clock pins (``u_engine0`` at 1334.1, 744.6 um and ``u_engine1`` at 1611.9, 744.6 um), and the balance times each pin with its wire. The section states the 200 um bound.
+     - The tree stage's report and ``make flat-skew``
+   * - K6
+     - medium
+     - An engine gate open only while the engine holds a job would stop the clock in the cycle that raises ``job_start``.
+     - No change. The enable is ``start_q | busy_q`` with the reset hold (slot manager), so the gate opens with ``job_start`` (finding R1).
+     - ``core_reset`` and every run that hands jobs to both engines
+   * - K7
+     - medium
+     - Nothing bounds a band driver's load: 30 sinks over about 1,400 by 300 um need about 0.52 pF, which gives 0.86 ns and 0.78 ns of slew on a ``clkbuf_16``.
+     - A band driver takes at most 8 sinks, at their centre and clear of the engines, and a quadrant has as many band drivers as that needs.
+     - The tree stage's report (sinks of each driver)
+   * - K8
+     - low
+     - The SRAM's only view is typical and gives ``dout1`` a falling-edge arc, so a read register clocked up to 0.7 ns after its macro has no modelled hold window at the next rising edge.
+     - No change to the tree. The read register's hold is timed against the view's arc in sign-off, and the typical-only view stays an estimate.
+     - Hold in the sign-off run (an estimate on the typical-only view)
+   * - K9
+     - low
+     - ``scan_en`` opens every port gate in shift, so the macros take clock edges with random chip selects, about 8.8 mW at 20 MHz by the reading's estimate.
+     - No change. It concerns shift power and the RTL's test enable, not this tree, and is left open.
+     - Not covered
+   * - K10
+     - low
+     - The levels disagreed: four hubs with one quadrant driver each, but eight quadrant drivers.
+     - Each quadrant hub drives both quadrant drivers and the band drivers of its quadrant. The table was corrected.
+     - The tree stage's report (driver counts)

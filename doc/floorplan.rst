@@ -251,13 +251,13 @@ Chain    Clock           Flip-flops
 Clock tree
 ~~~~~~~~~~
 
-The tree is built in two stages, ``flow/separator/cts.tcl`` (``tree.odb``) and ``flow/separator/balance.tcl`` (``cts.odb``), to the structure that the specification's clock tree section sets. Each finds its objects by query: the engine gates through the engines' clock pins, the port gates through the SRAMs' clock pins, the datapath gates by their RTL instance name, and every other gate by its cell.
+The tree is built in two stages, ``flow/separator/cts.tcl`` (``tree.odb``) and ``flow/separator/balance.tcl`` (``cts.odb``), to the plan of the specification's clock tree section. Each finds its objects by query: the engine gates through the engines' clock pins, the port gates by their RTL instance names, the datapath gates by theirs, and every other gate by its cell. The channels and lines come from the macros' outlines and the engines' from theirs.
 
-The tree stage takes both engine gates off ``core_clk`` and builds the tree for the top's own sinks with the tree builder, with level balancing and without its insertion delay model, which made the latest sinks 2 ns later. It then hangs the engine gates beside the root buffer and moves the two datapath gates from their leaves to the root net, where they stay beside their registers. The tree builder hangs gates that lie up to 1.4 mm apart on one leaf buffer, which gave 1.6 ns of slew at their clock pins, so every leaf that drives clock pins over more than 150 um, or more than 16 of them, is split into groups within those bounds, each behind a clock buffer at its centre. Repeaters on the long wires to those buffers were tried as well and made the latest sinks later still, so they were left out at this stage; the routing repair stage buffers the legs that still break the slew limit once routed. The trunk from the ``core_clk`` pin at the south edge to the root buffer near the centre, about 1 mm, is split into legs of about 250 um by four ``clkbuf_16`` placed along its path up the south centre channel, the first 20 um inside the pin, so that the port drives one buffer. Left to the tree builder, the trunk was unbuffered, loaded the port with 543 fF and gave the root buffer 2.59 ns of slew at ss once routed. ``repair_clock_nets`` then buffers the other wires over its length limit.
+The tree stage builds the AHB clock's tree with the tree builder and then works below the core clock's gates. Every net below a gate whose loads lie more than 150 um apart or number more than 16 is split into groups within those bounds, each behind a clock buffer at its centre. Each enable gate more than 150 um from the centre of its loads then moves there (28 of them in the first build), and the upper levels are placed as ``clkbuf_16`` by ``odb::dbInst_create`` at the points that the plan gives, the sinks hung on them by quadrant, line and side. The registers that no gate stops are grouped into leaves first. Last, a gate whose loads spread over more than 450 um drives them through a ``clkbuf_16`` beside it, because the gate's own drive gave up to 1.7 ns there (five gates, among them capture's datapath gate over 1.6 mm).
 
 The SRAM port gates are placed in the floorplan, in the register strip of their port beside the macro's clock pin. Placed by the global placer, three of them stood 400 to 700 um from their pin and gave up to 2.8 ns of slew at ``clk0``.
 
-The balance stage times every register and SRAM clock pin at ss_100C_1v60 and groups them by leaf net. An engine's pin counts as a sink at its mean insertion delay from the engine's slow view. The latest leaf sets the target, and every earlier branch is delayed to it in rounds: first each gate whose whole subtree is early gets the common part at its clock pin, outer gates before the gates nested below them, then each leaf gets the rest. The first cell in front of a gate or leaf is a clock buffer, which keeps the slew at the pins, and the later ones are delay cells (``clkdlybuf4s50_1``, ``clkdlybuf4s25_1`` or ``clkbuf_1``, by the gap) in front of it, each driving one buffer input. Each round is legalized before the leaves are timed again, because legalizing only at the end made some leaves later by up to 0.6 ns. Gate padding and legalization can carry a leaf past the target, so the leaves are padded once more to the latest one when that happens. The stage then repairs setup and hold in the ``func`` mode and hold in the ``shift`` mode, with a hold margin of 0.1 ns. Padding at the gates keeps each gate's enable timed against a late edge; with the datapath gates on the root net and the padding at the leaves only, capture's gate enable missed setup by 0.75 ns.
+The balance stage times every register and SRAM clock pin at ss_100C_1v60 and groups them by leaf net. An engine's pin counts as a sink at its mean insertion delay from the engine's slow view. Before it pads, the stage routes the block globally with the global route stage's settings and adds to each sink the difference between its arrival on those routes and on the placement estimate. The latest leaf sets the target, and every earlier branch is delayed to it in rounds: first each gate whose whole subtree is early gets the common part at its output, outer gates before the gates nested below them, then each leaf gets the rest. The first cell in front of a gate's loads or a leaf is a clock buffer at their centre, which keeps the slew at the pins, and the later ones are delay cells (``clkdlybuf4s50_1``, ``clkdlybuf4s25_1`` or ``clkbuf_1``, by the gap) in front of it, each driving one buffer input. Each round is legalized before the leaves are timed again, because legalizing only at the end made some leaves later by up to 0.6 ns. Gate padding and legalization can carry a leaf past the target, so the leaves are padded once more to the latest one when that happens. The stage then repairs setup and hold in the ``func`` mode and hold in the ``shift`` mode, with a hold margin of 0.1 ns.
 
 Legalization runs twice each time: first with the register regions, so that a resized member moves inside its region, then with the regions set aside, one free site on each side of every tie cell, and every cell that abuts an engine's side moved two sites off it. The engine's abstract obstructs met1 right up to its edge, so such a cell left met1 spacing faults that the detailed router could not clear.
 
@@ -266,7 +266,7 @@ Routing
 
 Global routing uses the engine's layer adjustments, after the clock nets' non-default rules are taken off. Where the router meets congestion it drops those rules one net at a time with a full round of congestion iterations after each. The rows that stop short of every SRAM edge (see the macro rows above) are what keeps the global route free of overflow. After each repair the design is routed again from the start, because the incremental route after the first repair ran its maze router for over half an hour without finishing. ``repair_design`` takes a slew margin of 30% and a capacitance margin of 20%, which leaves room for the antenna diodes, and detailed routing repairs antennas in up to four rounds with a ratio margin of 30%. A margin of 50% put in 7,700 diodes, up to 86 on one net, which broke the slew limit.
 
-The routing repair runs as eleven stages, each an OpenROAD session of its own that reads the database of the one before and ends with an incremental route of the nets whose cells were added, moved or resized. A stage whose result the next one times is extracted in a second session (``flow/separator/extract.tcl``), because extraction drops the router's patches from the block and a later detailed route stops on them (DRT-1010), and the next stage reads that SPEF. The shared procedures are in ``flow/separator/eco_common.tcl``. The clock nets that the repair routes again may use met2 for their vertical wires, because the AHB bus takes met4 in the south centre channel, where an ``ahb_hclk`` leaf to the band below the macros otherwise ran 3.9 mm round the east end of the macro row.
+The routing repair runs as eight stages, each an OpenROAD session of its own that reads the database of the one before and ends with an incremental route of the nets whose cells were added, moved or resized. A stage whose result the next one times is extracted in a second session (``flow/separator/extract.tcl``), because extraction drops the router's patches from the block and a later detailed route stops on them (DRT-1010), and the next stage reads that SPEF. The shared procedures are in ``flow/separator/eco_common.tcl``. The clock nets that the repair routes again may use met2 for their vertical wires, because the AHB bus takes met4 in the south centre channel, where an ``ahb_hclk`` leaf to the band below the macros otherwise ran 3.9 mm round the east end of the macro row.
 
 ===================  ====================  ======================  =========
 Stage                Script                Database                Extracted
@@ -274,8 +274,6 @@ Stage                Script                Database                Extracted
 repair               ``eco_repair.tcl``    ``eco_repaired.odb``    yes
 split, two passes    ``eco_split.tcl``     ``eco_split_1.odb``,    yes
                                            ``eco_split_2.odb``
-balance, 3 rounds    ``eco_balance.tcl``   ``eco_balanced_1.odb``  yes
-                                           to ``_3.odb``
 hold                 ``eco_hold.tcl``      ``eco_hold.odb``        yes
 split, third pass    ``eco_split.tcl``     ``eco_split_3.odb``     yes
 antennas             ``eco_antennas.tcl``  ``eco_antennas.odb``    yes
@@ -286,8 +284,8 @@ antennas, no margin  ``eco_antennas.tcl``  ``eco.odb``             no
 In one session the repair did not repeat from run to run: the incremental global route of the first balance round gave 10 of its 1,328 nets other guides in two runs from the same database, with the same placement and connections, while a fresh session on the database before it repeated exactly (``runs/repeatability.rst``). Each step is therefore a session of its own. The repair stage first moves any cell that still abuts an engine after routing and routes its nets again, and the stages then work as follows.
 
 - Slew and capacitance. The global route stage repairs on its first routes and then routes again from the start, and some nets come out several times longer than their pins need: ``read_data[163]`` ran 2.5 mm for 386 um between its pins. The resizer ignores extracted parasitics at this point (EST-0027), so the nets are estimated from the routes that the incremental route loads, and ``repair_design`` mends the signal nets. Every clock net still over 0.6 ns of slew at ss gets a ``clkbuf_16``, half way along a leg with one load, or in front of the half of its loads that lie farthest from the driver.
-- Split on extracted slew. The layout is extracted, and each net with a load over 0.6 ns of slew at ss gets a buffer half way from its driver to the centre of those loads, outside the macros, in front of the loads nearer to it than to the driver: a ``buf_8`` on a signal net, a ``clkbuf_16`` on a clock net, and one for each half of the loads on a clock net whose loads lie more than 400 um apart. The estimates of the step before use the platform's typical layer resistance, and long routes on met1 and met2 come out about twice as slow once extracted at ss. The net's antenna diodes are left unconnected. A second pass takes the nets still over, and a third pass after the hold repair takes the nets that its new routes slowed (in a clean build an ``o21ai_0`` whose net grew from 23 to 53 um round the legalized hold buffers went from 0.56 to 0.86 ns). The first pass also joins an SRAM read pin to its single load within 50 um again where its net runs through two or more long-wire repeaters, which is how ``dout1[15]`` of slot 1's south macro lost its detour.
-- Clock balance on the extracted layout, in three rounds. In the first round every leaf buffer whose sinks see more than 0.2 ns of slew at ss goes up one size. The target is the latest arrival that the leaves can reach with the delay cells in front of their leaf buffer taken out; such a cell comes out of a leaf that lies past the target by at least its delay, and the early leaves get delay cells (``clkdlybuf4s50_1``, ``clkdlybuf4s25_1`` or ``clkbuf_2``, by the gap), each kind's delay read from the layout as the median of its kind. The chain of removable cells goes on through a clock gate that drives a single leaf. Before the leaves, a gate whose leaves all lie early takes their common delay at its clock pin, an outer gate before the gates inside it, so that its enable keeps its timing when the target moves.
+- Split on extracted slew. The layout is extracted, and each net with a load over 0.6 ns of slew at ss gets a buffer half way from its driver to the centre of those loads, outside the macros, in front of the loads nearer to it than to the driver: a ``buf_8`` on a signal net, a ``clkbuf_16`` on a clock net, and one for each half of the loads on a clock net whose loads lie more than 400 um apart. The estimates of the step before use the platform's typical layer resistance, and long routes on met1 and met2 come out about twice as slow once extracted at ss. The net's antenna diodes are left unconnected. A second pass takes the nets still over, and a third pass after the hold repair takes the nets that its new routes slowed (in a clean build an ``o21ai_0`` whose net grew from 23 to 53 um round the legalized hold buffers went from 0.56 to 0.86 ns). Every pass also joins an SRAM read pin to its single load within 50 um again where its net runs through two or more long-wire repeaters, antenna diodes aside, which is how ``dout1[15]`` and ``dout1[26]`` of slot 1's south macro lost their detours.
+- The clock balance is not made again on the routed layout. The hold stage reports every leaf's arrival at ss on the extracted layout (``reports/eco_balanced.txt``), and ``make tree-check`` compares each branch above the gates with its placement estimate.
 - Hold. A hold buffer of the global route stage on a path that misses setup comes out when the hold slack through it at ff, less its own delay, keeps the 0.1 ns margin; then hold is repaired in both modes with that margin, which covers what the third split pass and the antenna rounds change after it.
 - Antennas. Every net left over is repaired for up to six rounds, the first two without a ratio margin, so that only the nets that break the rule take diodes, and the last four at 10%. Those rounds also put diodes on nets within the margin, and in a clean build 11 of them took a 1.2 mm SRAM address net from 0.49 to 0.81 ns at ss, so a fourth split pass follows, and then up to three antenna rounds without a margin for the nets that it made. The stage fails if more nets break the rule than after routing, a count that the repair stage writes to ``reports/routed_antennas.txt``. In the clean rebuilds of the release commit one net (``net11361``, into ``ahb_hrdata[27]``) stayed 15% over after three rounds without a margin.
 

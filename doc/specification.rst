@@ -254,28 +254,59 @@ In scan shift both clocks run at 50 ns. Every clock gate is a ``sky130_fd_sc_hd_
 Clock tree
 ~~~~~~~~~~
 
-Both clocks enter at the south centre of the block. A trunk of four clock buffers, about 250 um apart, runs from the ``core_clk`` pin up the south centre channel to the root buffer at the centre of the die, so that the pin drives one buffer, and the tree fans out from there. The gates of the top stand as follows.
+The core clock tree is built from the floorplan rather than by a general tree builder, so that its latency follows from the floorplan and its balance holds once routed. The block is idle for most of an orbit with every gate closed, so the part of the tree above the gates is kept to the wires and buffers that reach the gates, and whatever delay the balance still needs stands below the gates, where it stops when they close.
 
-=============================================  ===============================================  ============================================
-Gate                                           Sinks                                            Place and branch
-=============================================  ===============================================  ============================================
-``u_engine0_gate``, ``u_engine1_gate``         ``core_clk`` of one engine, whose own tree       beside the root buffer, on the root net
-                                               reaches its registers 1.49 to 1.87 ns later
-                                               at ss_100C_1v60 (0.54 to 0.71 ns at
-                                               ff_n40C_1v95)
-``u_capture.u_datapath_gate``                  capture's 42 datapath registers                  beside its registers, on the root net
-``u_formatter/u_datapath_gate``                the formatter's 48 datapath registers and its    beside its registers, on the root net
-                                               14 enable gates
-``u_slot[s].u_slot_bank.u_read_gate0/1``       ``clk1`` of the bank's macro                     in the read strip, beside ``clk1``
-``u_slot[s].u_slot_bank.u_write_gate0/1``      ``clk0`` of the bank's macro                     in the write strip, beside ``clk0``
-enable gates from synthesis (56)               11 to 43 registers each (slot manager 16,        beside their registers, on a leaf of the tree
-                                               formatter 14, slot register strips 21,
-                                               register file 5)
-=============================================  ===============================================  ============================================
+Both clocks enter at the south centre of the block, in the channel between the second and third macro columns. Every position below is found by query from the ``core_clk`` pin, the macros and the engines. All buffers above the gates are ``clkbuf_16``.
 
-The datapath gates hang on the root net because the formatter's feeds 14 more gates, so its registers would otherwise sit two gates and two subtrees below the leaves.
+=====  ======================================  ==========================================  ==========================================
+Level  Buffers                                 Place                                       Drives
+=====  ======================================  ==========================================  ==========================================
+1      trunk, 1                                in the centre channel, 20 um inside the     the trunk up the centre channel to the
+                                               pin                                         root, about 970 um
+2      root, 1                                 centre channel, middle of the central band  the four quadrant hubs, the engine hub and
+                                                                                           the datapath hub
+3      quadrant hubs, 4                        centre channel, 20 um inside the read edge  the two quadrant drivers and the band
+                                               of the north or south macro row             drivers of one quadrant
+3      engine hub                              beside the root                             both engine gates
+3      datapath hubs, 2                        below each datapath gate, 10 um clear of    that datapath gate
+                                               the engines' south edge
+4      quadrant drivers, 8 (two a quadrant)    on the read edge, at the channel between    read driver: the two read-edge stretch
+                                               the two macro columns of that half          drivers; write driver: the two write-strip
+                                                                                           stretch drivers, up or down that channel
+4      band drivers, 1 to 3 a quadrant         at the centre of up to 8 band sinks on one  the gates and leaf buffers of the band
+                                               side of the engines, 10 um clear of them
+5      stretch drivers, 16                     the middle of each half of a read edge or   the gates, SRAM port gates and leaf
+                                               write strip in one quadrant                 buffers of their stretch, about 730 um
+=====  ======================================  ==========================================  ==========================================
 
-Every register and SRAM clock pin of both levels must see the core clock within 0.7 ns at ss_100C_1v60 and at ff_n40C_1v95. The latest branch of the top after the tree is built sets the target latency, and every earlier branch is delayed to it: a gate whose whole subtree is early takes the common part at its clock pin, and each leaf takes the rest. An engine is a leaf whose sinks lie its mean insertion delay behind its pin. Routing lengthens the branches that pass the SRAMs, so the leaves are balanced once more on the extracted layout: delay cells come out of the late leaves and go into the early ones, again at the gates first. Before that balance, a clock net that breaks 0.6 ns of slew at ss once extracted gets a clock buffer half way to its far loads, which the balance then times. No leaf drives more than 16 clock pins or spans more than 150 um, so that every clock pin's slew stays within the sign-off limits (0.15 ns at tt_025C_1v80, 0.75 ns at ss_100C_1v60). ``ahb_hclk`` is balanced the same way over its own sinks.
+Before the tree is built, every enable gate that stands more than 150 um from the centre of its loads moves to that centre, clear of the engines. The placer leaves some gates up to 600 um from their registers or squeezed against an engine's side, and their nets then ran up to three times their length round the engine once routed. The engine gates, the datapath gates and the SRAM port gates stay where they are. A gate or leaf buffer within 150 um of its quadrant's read edge or write strip then hangs on that line's stretch driver, and every other one is a band sink. The band drivers hang one level higher than the stretch drivers, because most band gates lie further from their registers, and each takes sinks on one side of the engines only, so that its net never runs round an engine. The registers that no gate stops are grouped by quadrant and line into leaves of at most 16 clock pins within 150 um, each behind a ``clkbuf_4`` or ``clkbuf_8`` at its centre, and that buffer is the sink.
+
+The engine gates and the datapath gates hang on level 3. Each engine's own tree reaches its registers 1.49 to 1.87 ns after its pin at ss_100C_1v60, and each engine gate stands within 200 um of its engine's clock pin. The formatter's datapath gate feeds 14 enable gates, so its registers lie two gates deep, and capture's datapath gate drives registers at the west edge 1.6 mm from it. A datapath hub stands below its gate on the engines' south edge, so that the wire from the root runs down the gap between the engines and along their edge instead of round an engine.
+
+Below each gate, its loads are split into leaves of at most 16 clock pins within 150 um, each behind a clock buffer, and a gate whose loads spread over more than 450 um drives them through a ``clkbuf_16`` beside it.
+
+The trunk, root, hub and quadrant driver nets run on met4 (vertical) and met3 (horizontal) under a non-default rule of double width and double spacing, and a routing repair that routes one of them again uses the default rule. Signals stay on met1 to met4, and every clock net is routed on met3 and met4. Placement estimates of clock wires use each corner's met3 resistance for horizontal wires and met4 resistance for vertical ones, and the capacitance that extraction gives the tree's routed wires, 0.176 fF/um with the kit's max rules and 0.151 fF/um with its min rules (the layers' own figure for met3 is 0.235 fF/um, which made the long branches 10 to 28% slow). Every branch above the gates must come within 10% of its extracted delay at ss_100C_1v60 (``make tree-check``).
+
+Latency budget at ss_100C_1v60, from the kit's slow Liberty at 0.3 ns input slew, with met3 at 0.235 fF/um and met4 at 0.164 fF/um (the kit's max rules, a bound above the tree's extracted 0.176 fF/um), before the 5% derate:
+
+============================================  ==================  ============  ================
+Stage                                         Load                Delay         Arrival at end
+============================================  ==================  ============  ================
+trunk buffer, 970 um of met4                  0.17 pF             0.50 ns       0.50 ns
+root, 2 x 455 um of met4 and 6 inputs         0.20 pF             0.53 ns       1.03 ns
+quadrant hub, 730 um of met3 and a band       0.25 pF             0.58 ns       1.61 ns
+quadrant driver, up to 1,230 um               0.23 to 0.29 pF     0.58 ns       2.19 ns
+stretch driver, about 730 um                  0.19 pF             0.53 ns       2.72 ns (gate)
+gate ``sdlclkp_4``, leaf buffers              0.05 to 0.08 pF     0.58 ns       3.30 ns
+leaf buffer ``clkbuf_8``, 16 clock pins       0.07 pF             0.43 ns       3.73 ns (sinks)
+engine: hub, gate, own tree (1.49 to 1.87)                                      3.30 to 3.70 ns
+============================================  ==================  ============  ================
+
+The stretch gates' registers at about 3.7 ns are the latest branch of the budget. A band or datapath gate that drives its loads through its own ``clkbuf_16`` reaches them about 0.5 ns later, which its one level higher takes back. With the 5% derate, the padding's overshoot and the wires' own delay, the insertion target is at most 5.5 ns at ss_100C_1v60, measured by ``make flat-skew``.
+
+Every register and SRAM clock pin of both levels must see the core clock within 0.7 ns at ss_100C_1v60 and at ff_n40C_1v95. After the tree is built, a trial global route with the routing stage's settings times every sink on routed parasitics, and each sink's arrival is taken as its placement estimate plus that difference, which was 0.07 to 0.89 ns. Without it, the leaves beside the engines and in the centre channel came out up to 1.2 ns later once routed than the balance had made them. The latest leaf sets the target. An engine is a leaf whose sinks lie its mean insertion delay behind its pin, so the top's sinks are balanced to the middle of the engine's own spread. Each earlier gate takes its delay at its output, in front of all its loads, and each leaf the rest in front of its leaf buffer, so the delay is behind the gate. Only the leaves of the registers that no gate stops are padded above a gate. The first cell in front of a set of loads is a clock buffer at their centre, and each delay cell drives one clock buffer input, so that a delay cell's delay does not depend on the leaf's wire. The balance is made once, before routing. The routed layout is checked against it, and delay cells are not moved after routing.
+
+``ahb_hclk`` keeps a tree of the tree builder over its own sinks, balanced the same way.
 
 ``core_rst_n`` is asserted asynchronously and released through a two-stage reset synchronizer. The engines get the synchronized reset on ``rst_n``. ``ahb_hresetn`` resets the AHB slave directly and is timed with recovery and removal checks, because the bus releases it on an ``ahb_hclk`` edge. ``test_mode`` holds both resets released.
 

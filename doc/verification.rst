@@ -379,8 +379,13 @@ Check                                     Seen to fail on
                                           the clean rebuild of ``runs/release.rst``
 power grid stage, pin clearance           a copy of ``flow/separator/power.tcl`` that builds the grid before the
                                           obstructions: 246 met4 strap shapes inside an SRAM pin's clearance
-tree stage, trunk legs                    a copy of ``flow/separator/cts.tcl`` with three trunk buffers: legs of 337 um,
-                                          over 260 um
+``make power-breakdown``                  a dump that annotates no pin (``BREAKDOWN FAIL``)
+``make tree-check``                       the first build of the new tree, whose estimates took met3's 0.235 fF/um: 20
+                                          of 37 branches beyond 10% of their extracted delay, and 8 with the tree's
+                                          fitted capacitance
+tree stage, floorplan queries             stops when the macros do not stand in two rows of four, when it does not find
+                                          two engine gates and two datapath gates, and when a leaf buffer is left
+                                          without a driver (not tried on a bad input)
 finish stage, unconnected cells           a copy of the repair stage's database with every signal pin of one ordinary
                                           buffer (``place6506``) disconnected, again after the stage learned to remove
                                           the repeaters and diodes that the repair leaves

@@ -158,6 +158,20 @@ power-ratio: $(POWER_BUILD)/power.txt
 	@tail -1 $< | grep -q '^POWER RATIO PASS' || (tail -1 $<; exit 1)
 	@tail -1 $<
 
+# Idle power by part of the clock tree
+# The idle window of the power run is split by part of each clock's network,
+# and the parts must add up to the window's standard-cell power.
+.PHONY: power-breakdown
+
+power-breakdown: $(POWER_BUILD)/power.txt flow/power/breakdown.tcl
+	@echo "power-breakdown: idle window by part of the clock tree"
+	set -o pipefail; BREAKDOWN_REPORT=$(POWER_BUILD)/breakdown.txt BREAKDOWN_VCD=$(POWER_BUILD)/idle.vcd \
+	POWER_TOP_NETLIST=$(POWER_TOP_NETLIST) POWER_ENGINE_NETLIST=$(POWER_ENGINE_NETLIST) \
+	POWER_TOP_SPEF="$(POWER_TOP_SPEF)" POWER_ENGINE_SPEF="$(POWER_ENGINE_SPEF)" \
+	POWER_CELL_LIB=$(TYPICAL_LIB) POWER_SRAM_VIEW=$(POWER_SRAM_VIEW) POWER_SDC=$(POWER_SDC) \
+	  sta -no_init -no_splash -threads 1 -exit flow/power/breakdown.tcl 2>&1 | grep -v '^Warning' | tee $(POWER_BUILD)/breakdown.log
+	@tail -1 $(POWER_BUILD)/breakdown.txt | grep -q '^BREAKDOWN DONE'
+
 # Dump reader check
 # The case holds a scalar, a vector and a real whose identifier codes begin with
 # '#', and a real whose code is b. OpenSTA must stop on the raw case, and with

@@ -98,7 +98,7 @@ check-macros: $(SEPARATOR_BUILD)/release_macros.txt $(SEPARATOR_NETLIST) $(ENGIN
 check-floorplan: $(SEPARATOR_BUILD)/placed.odb $(SEPARATOR_BUILD)/outline.tcl
 	openroad -python -no_init -exit scripts/check_floorplan.py --db $(SEPARATOR_BUILD)/placed.odb \
 	  --outline $(SEPARATOR_BUILD)/outline.tcl --limits signoff/separator.limits.toml \
-	  --flow flow/separator/global_place.tcl flow/separator/report.tcl flow/separator/global_route.tcl flow/separator/detail_route.tcl
+	  --flow flow/separator/global_place.tcl flow/separator/report.tcl flow/separator/load.tcl flow/separator/detail_route.tcl
 
 FORCE:
 
@@ -168,12 +168,8 @@ $(eval $(call separator_repair_stage,eco_split_2,flow/separator/eco_split.tcl,\
   $(SEPARATOR_BUILD)/eco_split_1.odb flow/separator/eco_split.tcl,SPLIT_PASS=2,extract))
 $(eval $(call separator_repair_stage,eco_balanced_1,flow/separator/eco_balance.tcl,\
   $(SEPARATOR_BUILD)/eco_split_2.odb flow/separator/eco_balance.tcl flow/separator/clock_balance.tcl,BALANCE_ROUND=1,extract))
-$(eval $(call separator_repair_stage,eco_balanced_2,flow/separator/eco_balance.tcl,\
-  $(SEPARATOR_BUILD)/eco_balanced_1.odb flow/separator/eco_balance.tcl flow/separator/clock_balance.tcl,BALANCE_ROUND=2,extract))
-$(eval $(call separator_repair_stage,eco_balanced_3,flow/separator/eco_balance.tcl,\
-  $(SEPARATOR_BUILD)/eco_balanced_2.odb flow/separator/eco_balance.tcl flow/separator/clock_balance.tcl,BALANCE_ROUND=3,extract))
 $(eval $(call separator_repair_stage,eco_hold,flow/separator/eco_hold.tcl,\
-  $(SEPARATOR_BUILD)/eco_balanced_3.odb flow/separator/eco_hold.tcl flow/separator/clock_balance.tcl,,extract))
+  $(SEPARATOR_BUILD)/eco_balanced_1.odb flow/separator/eco_hold.tcl flow/separator/clock_balance.tcl,,extract))
 $(eval $(call separator_repair_stage,eco_split_3,flow/separator/eco_split.tcl,\
   $(SEPARATOR_BUILD)/eco_hold.odb flow/separator/eco_split.tcl,SPLIT_PASS=3,extract))
 $(eval $(call separator_repair_stage,eco_antennas,flow/separator/eco_antennas.tcl,\
@@ -260,3 +256,27 @@ sram-margin:
 	    | tee $(SEPARATOR_BUILD)/logs/sram_margin_$$corner.log | grep -E '^(SRAM MARGIN|class|addr|din|wmask|csb|web)' || exit 1; \
 	  grep -q '^SRAM MARGIN PASS' $(SEPARATOR_BUILD)/logs/sram_margin_$$corner.log || exit 1; \
 	done
+
+# Clock branch check
+# Each branch above the gates is timed at ss on the balanced tree's placement
+# estimate and on the extracted final layout, which must agree within the limit.
+TREE_CHECK_LIMIT ?= 0.10
+.PHONY: tree-check
+
+tree-check:
+	@for file in $(SEPARATOR_BUILD)/cts.odb $(SEPARATOR_BUILD)/6_final.odb $(SEPARATOR_BUILD)/6_final.slow.spef $(SEPARATOR_BUILD)/6_final.fast.spef; do \
+	  test -s $$file || { echo "tree-check: FAIL, $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(SEPARATOR_BUILD)/reports $(SEPARATOR_BUILD)/logs
+	@echo "tree-check: timing the branches on the placement estimate"
+	@$(SEPARATOR_ENV) SEPARATOR_BUILD=$(SEPARATOR_BUILD) ENGINE_FAST_LIB=$(ENGINE_FAST_VIEW) TREE_CHECK_MODE=estimate \
+	  TREE_CHECK_TABLE=$(SEPARATOR_BUILD)/reports/tree_estimate.txt \
+	  openroad -exit -no_splash -threads 4 flow/separator/tree_check.tcl > $(SEPARATOR_BUILD)/logs/tree_check_estimate.log 2>&1 \
+	  || { tail -5 $(SEPARATOR_BUILD)/logs/tree_check_estimate.log; echo "tree-check: FAIL, estimate session"; exit 1; }
+	@echo "tree-check: timing the branches on the extracted layout"
+	@set -o pipefail; $(SEPARATOR_ENV) SEPARATOR_BUILD=$(SEPARATOR_BUILD) ENGINE_FAST_LIB=$(ENGINE_FAST_VIEW) TREE_CHECK_MODE=extracted \
+	  TREE_CHECK_TABLE=$(SEPARATOR_BUILD)/reports/tree_estimate.txt TREE_CHECK_LIMIT=$(TREE_CHECK_LIMIT) \
+	  TREE_CHECK_REPORT=$(SEPARATOR_BUILD)/reports/tree_check.txt \
+	  openroad -exit -no_splash -threads 4 flow/separator/tree_check.tcl 2>&1 | tee $(SEPARATOR_BUILD)/logs/tree_check.log \
+	  | grep -E '^(clock_tree_|branch|TREE CHECK)'
+	@tail -1 $(SEPARATOR_BUILD)/reports/tree_check.txt | grep -q '^TREE CHECK PASS'

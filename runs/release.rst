@@ -218,3 +218,8 @@ second build, ``signoff run signoff/separator.toml -j 4``           SIGNOFF PASS
 Each run had its own ``--out``, and they ran while the two ``make signoff`` runs finished their last steps. The engine's record check had passed in both ``make signoff`` runs, because its figures did not move. The SRAM input margins (``make sram-margin``, run on the first build after its ``make signoff``) are +0.102 ns (``addr0``), +0.096 ns (``din0``), +0.172 ns (``csb0``), +0.184 ns (``addr1``) and +0.325 ns (``csb1``) at ff_n40C_1v95 beyond the 0.092 ns window.
 
 Release 1.1 is commit b48f240: the build of 2113210, which is the same for every input, with the figures that its sign-off is held to.
+
+Commit 422b867 on a second machine
+----------------------------------
+
+``make signoff`` of 422b867, which changes only a run record after b48f240, ran in a fresh clone on a second machine of the same kind, with ``build/`` an empty link. It took 1 h 42 min and passed every step, and it reproduced the release builds byte for byte, by the sha256 prefixes that ``scripts/compare_builds.py`` prints: the engine's GDS ec33c222 and Liberty 7dde8830, the top's ``routed.odb`` 6b406a6c, ``eco_balanced_1.odb`` 3980be52, ``eco.odb`` 8f383c4a, GDS 70001040 and netlist 45bc277d. Both levels gave SIGNOFF PASS (28 and 31 checks, the record checks among them) with the same figures: setup +0.254 ns, hold +0.015 ns, flat skew 0.459 ns, idle 6.68 mW (12.53%). The SPEF files differ only in their ``*DATE`` line, which follows the commit's time. The final top holds 463 ``clkbuf_16``, 545 ``clkbuf_2``, 482 ``clkbuf_1`` and 323 delay cells.

@@ -14,7 +14,7 @@ RESULTS = [
     "engine/engine_ss.lib", "engine/engine_tt.lib", "engine/engine_ff.lib",
     "separator/routed.odb",
     "separator/eco_repaired.odb", "separator/eco_split_1.odb", "separator/eco_split_2.odb",
-    "separator/eco_balanced_1.odb", "separator/eco_balanced_2.odb", "separator/eco_balanced_3.odb",
+    "separator/eco_balanced_1.odb",
     "separator/eco_hold.odb", "separator/eco_split_3.odb",
     "separator/eco_antennas.odb", "separator/eco_split_4.odb", "separator/eco.odb",
     "separator/6_final.gds", "separator/6_final.v", "separator/6_final.def",

@@ -77,6 +77,10 @@ proc sink_arrival {iterm} {
   if {[[[$iterm getInst] getMaster] getName] eq "engine"} {
     set arrival [expr {$arrival + ($::engine_early + $::engine_late) / 2}]
   }
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  if {[info exists ::route_offsets] && [dict exists $::route_offsets $name]} {
+    set arrival [expr {$arrival + [dict get $::route_offsets $name]}]
+  }
   return $arrival
 }
 
@@ -130,7 +134,9 @@ proc centre {iterms} {
 
 # Put one more cell in front of some loads
 # The first cell in front of a set of loads is a clock buffer at their centre,
-# which keeps their slew. Each later one is a delay cell beside that buffer,
+# which keeps their slew. It is sized for the loads' spread as well as their
+# number: a clkbuf_4 in front of a gate's five leaf buffers over 270 um gave
+# 1.7 ns and 2.5 ns of slew once routed. Each later one is a delay cell beside that buffer,
 # put in front of it, so that the wire from the tree stays with the tree's own
 # driver. Cells that insert_buffer puts in a module carry its path in their
 # name.
@@ -143,7 +149,21 @@ proc pad_loads {net iterms gap} {
   }
   set driver [$output getInst]
   if {![string match *clock_*balance_* [$driver getName]]} {
-    set cell [expr {[llength $iterms] > 4 ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__clkbuf_4"}]
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+      lassign [centre [list $iterm]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$spread > 200.0} {
+      set cell sky130_fd_sc_hd__clkbuf_16
+    } elseif {[llength $iterms] > 4 || $spread > 80.0} {
+      set cell sky130_fd_sc_hd__clkbuf_8
+    } else {
+      set cell sky130_fd_sc_hd__clkbuf_4
+    }
     pad $net $cell [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] [centre $iterms]
   } else {
     foreach {threshold cell} $delay_cells {
@@ -153,6 +173,19 @@ proc pad_loads {net iterms gap} {
     pad [[$input getNet] getName] $cell [get_pins [$driver getName]/A] [centre [list $input]]
   }
   return 1
+}
+
+# The net and loads that a gate's padding goes in front of
+# Once a gate drives a single balance cell, the next cell goes in front of
+# that one, through its own output net.
+proc gate_loads {gate} {
+  set net [[$gate findITerm GCLK] getNet]
+  set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+  if {[llength $loads] == 1 && [string match *clock_*balance_* [[[lindex $loads 0] getInst] getName]]} {
+    set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
+    set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+  }
+  return [list $net $loads]
 }
 
 # Leaves and gates below a clock gate
@@ -198,8 +231,9 @@ proc pad_clock {clock} {
 
   # Pad the gates
   # A gate whose whole subtree lies before the target takes the common part
-  # of its delay at its clock pin, so that its enable is timed against the
-  # later edge. An outer gate goes before the gates nested below it.
+  # of its delay at its output, in front of all its loads, so that the delay
+  # stops when the gate closes. An outer gate goes before the gates nested
+  # below it.
   set gates {}
   foreach inst [$block getInsts] {
     if {[is_gate $inst] && $clock in [lmap object [get_property [get_pins [$inst getName]/CLK] clocks] {get_full_name $object}]} {
@@ -217,8 +251,8 @@ proc pad_clock {clock} {
       if {![llength $nets]} continue
       set gap [tcl::mathfunc::min {*}[lmap net $nets {expr {$target - [lindex [dict get $spans $net] 1]}}]]
       if {$gap <= 3 * $tolerance} continue
-      set clock_pin [$gate findITerm CLK]
-      incr padded [pad_loads [[$clock_pin getNet] getName] [list $clock_pin] $gap]
+      lassign [gate_loads $gate] net loads
+      incr padded [pad_loads [$net getName] $loads $gap]
       lappend skipped {*}$nested
     }
     end_round
@@ -229,8 +263,10 @@ proc pad_clock {clock} {
   }
 
   # Pad the leaves
-  # Gate padding and legalization can carry a leaf past the target, so the
-  # leaves are padded once more to the latest one when that happens.
+  # Gate padding and legalization can carry a leaf past the target. The leaves
+  # are padded once more to the latest one only when that leaves them more
+  # than 0.4 ns apart: a second pass took 270 more cells for 0.06 ns of spread,
+  # and the routed balance evens the leaves again.
   for {set phase 1} {$phase <= 2} {incr phase} {
     for {set round 1} {$round <= 12} {incr round} {
       begin_round
@@ -247,7 +283,7 @@ proc pad_clock {clock} {
       note "balance: $clock leaf round $round padded $padded leaves"
     }
     lassign [report_spans $clock padded $spans] early late
-    if {$late - $target <= $tolerance} break
+    if {$late - $target <= $tolerance || $late - $early <= 0.4} break
     set target $late
   }
 }

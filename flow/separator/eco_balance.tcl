@@ -11,9 +11,9 @@ file mkdir $build/reports
 set report [open $build/reports/eco_balance_$balance_round.txt w]
 
 # Balance the clocks on the extracted layout
-# The balance stage evens the leaves on placement parasitics, and the branches
-# that routing takes round the SRAMs come out later by more than its tolerance:
-# extracted, the core clock's leaves spread 1.2 ns at ss. Most late leaves
+# The balance stage evens the leaves on its trial routes, and the routes of the
+# global route stage, made again after its repairs, leave some leaves later:
+# extracted, the core clock's leaves spread about 1 ns at ss. Most late leaves
 # carry the balance stage's delay cells in front of their leaf buffer, and a
 # delay cell whose output drives only the next cell of its leaf's chain is
 # taken out when the leaf lies past the target by at least the cell's delay.
@@ -175,11 +175,8 @@ proc eco_balance {clock} {
 
   # Pad the gates
   # As in the balance stage, a gate whose leaves all lie before the target
-  # takes the common part of their delay at its clock pin, an outer gate
-  # before the gates nested below it, so that its enable is timed against the
-  # later edge. Padded at the leaves alone, the gates stayed where they were
-  # while the split put 0.6 ns into the upper tree, and the path from res_ready
-  # into the formatter's gate _4932_ missed setup by 0.70 ns.
+  # takes the common part of their delay at its output, an outer gate before
+  # the gates nested below it, so that the delay stops when the gate closes.
   set gates {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![is_gate $inst]} continue
@@ -199,7 +196,8 @@ proc eco_balance {clock} {
     if {$gate in $skipped} continue
     set gap [tcl::mathfunc::min {*}[lmap net $nets {expr {$target - [lindex [dict get $spans $net] 1]}}]]
     if {$gap <= 3 * $tolerance} continue
-    lassign [pad_to [list [$gate findITerm CLK]] $gap $estimate] cells put
+    lassign [gate_loads $gate] net loads
+    lassign [pad_to $loads $gap $estimate] cells put
     if {!$cells} continue
     incr gate_cells $cells
     incr gates_padded
@@ -208,7 +206,7 @@ proc eco_balance {clock} {
     }
     lappend skipped {*}$nested
   }
-  note "eco: $clock $gate_cells cells put in at the clock pins of $gates_padded gates"
+  note "eco: $clock $gate_cells cells put in below $gates_padded gates"
 
   # Pad the early leaves
   set padded 0
@@ -279,11 +277,11 @@ proc upsize_leaves {clock} {
   note "eco: $clock $resized leaf buffers upsized"
 }
 
-# Balance in three rounds, each a stage of its own
-# The delay of a cell put in depends on its place and its new wires: on the
-# routed top the first round left the core clock's leaves 0.78 ns apart, all
-# of them later than its target. The later rounds can take out the cells that
-# the rounds before put in.
+# Balance once on the extracted layout
+# The balance stage times the leaves on its trial routes, and the routes that
+# the global route stage makes after its repairs still differ from them. One
+# round takes up that difference. A later round could take out the cells that
+# this one puts in, but the flow runs one.
 note "eco: balance round $balance_round"
 global_route -start_incremental
 set before [snapshot]

@@ -1,9 +1,9 @@
 # Separator routed hold repair
 
 source flow/separator/eco_common.tcl
-read_repair_stage eco_balanced_3 1
+read_repair_stage eco_balanced_1 1
 set block [ord::get_db_block]
-report_clock_arrivals eco_balanced_3
+report_clock_arrivals eco_balanced_1
 
 # Report the balanced leaves
 set report [open $build/reports/eco_balanced.txt w]

@@ -184,7 +184,15 @@ proc split_nets {nets} {
 # database joined the pin to the register with 15 um of wire. A read pin whose
 # net runs through two or more long-wire repeaters, one after another, to a
 # single load within 50 um of the pin is joined to that load again, and the
-# repeaters are left unconnected for the finish stage.
+# repeaters are left unconnected for the finish stage. Antenna diodes on the
+# chain's nets are not loads: with one on it, dout1[26] of slot 1's south
+# macro kept two repeaters to a register 15 um away.
+# Loads of a net, antenna diodes aside
+proc signal_loads {net} {
+  return [lmap iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {set iterm} else continue
+  }]
+}
 proc read_detours {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -194,7 +202,7 @@ proc read_detours {} {
       set net [$pin getNet]
       set cells {}
       while {1} {
-        set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+        set loads [signal_loads $net]
         if {[llength $loads] != 1 || [llength [$net getBTerms]]} break
         set cell [[lindex $loads 0] getInst]
         if {![regexp {^wire\d+$} [$cell getName]]} break
@@ -203,7 +211,7 @@ proc read_detours {} {
         if {$net eq "NULL"} break
       }
       if {[llength $cells] < 2 || $net eq "NULL"} continue
-      set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+      set loads [signal_loads $net]
       if {[llength $loads] != 1} continue
       lassign [point $pin] pin_x pin_y
       lassign [point [lindex $loads 0]] load_x load_y
@@ -228,6 +236,12 @@ proc take_out_detours {} {
     }
     $load disconnect
     foreach cell $cells {
+      set cell_net [[$cell findITerm X] getNet]
+      foreach iterm [$cell_net getITerms] {
+        if {[string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
+          $iterm disconnect
+        }
+      }
       [$cell findITerm A] disconnect
       [$cell findITerm X] disconnect
     }
@@ -239,20 +253,22 @@ proc take_out_detours {} {
   return $more
 }
 
-# Split the nets, and take out the detours in the first pass
-# A pass that finds no net over the limit leaves the layout as it is.
+# Split the nets and take out the read detours
+# A pass that finds no net over the limit and no detour leaves the layout as
+# it is. Detours are looked for in every pass, because in a build of the new
+# tree dout1[26] of slot 1's south macro still ran through two repeaters, one
+# of them on a net with an antenna diode, after every pass.
 foreach prefix {eco_split clock_eco_split} {
   set split_count($prefix) [next_index $prefix]
 }
 set found [slow_nets]
-puts "eco: pass $split_pass, [llength $found] nets over $split_threshold ns"
-if {$split_pass == 1 || [llength $found]} {
+set detours [llength [read_detours]]
+puts "eco: pass $split_pass, [llength $found] nets over $split_threshold ns, $detours read detours"
+if {$split_pass == 1 || [llength $found] || $detours} {
   global_route -start_incremental
   set before [snapshot]
   set split_more [split_nets $found]
-  if {$split_pass == 1} {
-    lappend split_more {*}[take_out_detours]
-  }
+  lappend split_more {*}[take_out_detours]
   legalize
   check_placement -verbose
   reroute $before split_$split_pass $split_more

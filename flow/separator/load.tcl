@@ -20,6 +20,56 @@ read_liberty -corner fast $::env(SRAM_LIB)
 set ::env(ENGINE_SDC) $::env(SDC)
 source flow/engine/back_end.tcl
 
+# Estimate clock wires as they are routed
+# Clock nets run horizontally on met3 and vertically on met4, so their
+# placement estimates take those layers' resistance at each corner. Their
+# capacitance is what extraction gave the tree's own wires, 25.3 mm of them in
+# the first build of this tree: 0.176 fF/um with the max rules and 0.151 fF/um
+# with the min rules. The layers' own figures, 0.235 fF/um on met3, made every
+# long branch 10 to 28% slower than extracted, because the wide rule's spacing
+# and the channels leave these wires fewer neighbours.
+proc set_separator_rc {} {
+  set_calibre_rc
+  set stream [open $::platform/setRC.tcl]
+  set text [read $stream]
+  close $stream
+  foreach layer {met3 met4} {
+    if {![regexp "set_layer_rc -layer $layer -capacitance \\S+ -resistance (\\S+)" $text -> base($layer)]} {
+      error "rc: no resistance for $layer in $::platform/setRC.tcl"
+    }
+  }
+  # Layer numbers in the rules files count from li1
+  set reference [rc_tables $::platform_rules]
+  foreach corner {slow fast} rules {max min} capacitance {1.76e-4 1.51e-4} {
+    set tables [rc_tables $::calibre_rules.$rules.calibre]
+    set horizontal [expr {$base(met3) * [lindex [rc_ratios $tables $reference 4] 0]}]
+    set vertical [expr {$base(met4) * [lindex [rc_ratios $tables $reference 5] 0]}]
+    set_wire_rc -corner $corner -clock -h_resistance $horizontal -v_resistance $vertical \
+      -h_capacitance $capacitance -v_capacitance $capacitance
+  }
+}
+
+# Set up the global router
+# Signals route on met1 to met4 and clocks on met3 and met4. The adjustments
+# keep more of met1 and met2 free for pin access than the platform's flat 0.2.
+# The tree builder's non-default rules come off its nets: where the router meets
+# congestion it drops the rules one net at a time, with a full round of
+# congestion iterations after each, which took over an hour before the rows at
+# the SRAM edges were cut. Only the core clock's upper levels keep their rule.
+proc set_global_routing {} {
+  set_routing_layers -signal met1-met4 -clock met3-met4
+  set_global_routing_layer_adjustment met1 0.6
+  set_global_routing_layer_adjustment met2 0.45
+  set_global_routing_layer_adjustment met3 0.2
+  set_global_routing_layer_adjustment met4 0.15
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] ne "clock_trunk"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+}
+
 proc read_stage {stage} {
   puts "Reading $::build/$stage.odb"
   read_db $::build/$stage.odb

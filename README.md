@@ -56,6 +56,8 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 | `make scan-shift`, `make four-state` | gate-level scan flush and four-state reset run of the final netlists |
 | `make flat-timing`, `make flat-skew` | both levels timed together, and the core clock's skew over both |
 | `make power-ratio` | idle and full-load standard-cell power at the typical corner, and their ratio |
+| `make power-breakdown` | the idle window's power by part of each clock's network, after `make power-ratio` |
+| `make tree-check` | times every branch of the core clock above the gates on the placement estimate and on the extracted layout, and fails on a difference over 10% |
 | `make power-vcd-check` | shows OpenSTA misreading a generated dump and reading it once the power step has rewritten it |
 | `make check-macros` | fails if a netlist holds a macro outside the kit's release list |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
