@@ -136,10 +136,11 @@ proc centre {iterms} {
 # The first cell in front of a set of loads is a clock buffer at their centre,
 # which keeps their slew. It is sized for the loads' spread as well as their
 # number: a clkbuf_4 in front of a gate's five leaf buffers over 270 um gave
-# 1.7 ns and 2.5 ns of slew once routed. Each later one is a delay cell beside that buffer,
-# put in front of it, so that the wire from the tree stays with the tree's own
-# driver. Cells that insert_buffer puts in a module carry its path in their
-# name.
+# 1.7 ns and 2.5 ns of slew once routed, and a clkbuf_8 in front of 16
+# registers gave them 157 ps at tt_025C_1v80, over sign-off's 150 ps. Each
+# later one is a delay cell beside that buffer, put in front of it, so that
+# the wire from the tree stays with the tree's own driver. Cells that
+# insert_buffer puts in a module carry its path in their name.
 proc pad_loads {net iterms gap} {
   global block delay_cells
   set output [[$block findNet $net] getFirstOutput]
@@ -157,7 +158,7 @@ proc pad_loads {net iterms gap} {
       lappend ys $y
     }
     set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$spread > 200.0} {
+    if {$spread > 200.0 || [llength $iterms] > 8} {
       set cell sky130_fd_sc_hd__clkbuf_16
     } elseif {[llength $iterms] > 4 || $spread > 80.0} {
       set cell sky130_fd_sc_hd__clkbuf_8
