@@ -294,16 +294,16 @@ The cells that the repair takes out (delay cells, hold buffers, long-wire repeat
 Results after routing
 ~~~~~~~~~~~~~~~~~~~~~
 
-The figures come from the flow's own reports of the routed and extracted top (``build/separator/reports/final.txt``) and from ``make flat-skew``, with the engines read from their views and the SRAMs from their typical view, so they are estimates. The whole sign-off run is recorded in ``runs/separator_closure.rst``.
+The figures come from the flow's own reports of the routed and extracted top (``build/separator/reports/final.txt``) and from ``make flat-skew``, with the engines read from their views and the SRAMs from their typical view, so they are estimates. They are those of the clean build of commit e8ad967 (``runs/clock_tree.rst``), whose sign-off is recorded in ``runs/release.rst``.
 
 =========================================  =====================================================
 Figure                                     Value
 =========================================  =====================================================
-setup, ss_100C_1v60                        +0.256 ns (func), +4.843 ns (shift)
-hold, ff_n40C_1v95                         +0.036 ns in both modes, after 197 hold buffers of
-                                           the repair stage
+setup, ss_100C_1v60                        +0.278 ns (func), +5.775 ns (shift)
+hold, ff_n40C_1v95                         +0.070 ns in both modes
 global route overflow, router violations   0 and 0
-antenna nets over their ratio              1 after routing, 0 after the repair stage
-core clock at the sinks, both levels       7.79 to 8.19 ns at ss_100C_1v60, 2.82 to 3.08 ns at
-                                           ff_n40C_1v95 (spread 0.400 and 0.254 ns)
+core clock at the sinks, both levels       4.15 to 4.80 ns at ss_100C_1v60, 1.46 to 1.74 ns at
+                                           ff_n40C_1v95 (spread 0.650 and 0.280 ns)
+core clock leaves after the routed round   4.41 to 4.89 ns at ss_100C_1v60 on the extracted
+                                           layout, before the hold and antenna stages
 =========================================  =====================================================

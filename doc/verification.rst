@@ -339,11 +339,11 @@ The run also checks that the SRAM macros and their read registers take their act
 =============  ==========  =============  ==========  ===============  ==============
 Window         Sequential  Combinational  Clock       Standard cells   SRAMs (apart)
 =============  ==========  =============  ==========  ===============  ==============
-full load      17.75 mW    13.54 mW       21.36 mW    52.65 mW         6.77 mW
-idle           0.43 mW     0.32 mW        5.40 mW     6.15 mW          0.14 mW
+full load      17.75 mW    13.45 mW       18.38 mW    49.58 mW         6.77 mW
+idle           0.43 mW     0.30 mW        2.96 mW     3.69 mW          0.14 mW
 =============  ==========  =============  ==========  ===============  ==============
 
-On the final netlists with their typical parasitics, idle is 11.68% of full load (6.15 against 52.65 mW), and 10.59% with the SRAMs counted (step-by-step build of commit 2710491, ``runs/separator_closure.rst``). All 104 clock gates are closed in the idle window, and the idle figure is mostly the top's clock tree down to the gates, with its delay cells and the clock buffers of the repair stage's split, and the flip-flops that no gate stops; it rose from 4.85 mW before the routed balance and 5.42 mW before the split, which the run does not split by cell kind. Every pin takes its activity from the dump or from the clock that reaches it, all 984 SRAM pins do, and so do the D pins of all 256 read registers. On the netlists before the repair stage took out read detours, the run failed on this count: ``dout1[15]`` of slot 1's south macro reached its register through a chain of eight repeaters, where the check expects at most one buffer (255 of 256 found), and before that ``dout1[26]`` of the same macro did too (254). The windows are whole nanoseconds, and registers without a reset are unknown in the dump until first loaded, which OpenSTA counts as half a transition.
+On the final netlists with their typical parasitics, idle is 7.44% of full load (3.69 against 49.58 mW), and 6.80% with the SRAMs counted (clean build of commit e8ad967, ``runs/clock_tree.rst``; release 1.1 gave 6.68 against 53.35 mW). All 104 clock gates are closed in the idle window. ``make power-breakdown`` splits the idle window by part of each clock's network: half of it is the core clock tree above the gates, and the registers that no gate stops draw 0.39 mW with their own leaf buffers and delay cells a further 0.76 mW. Every pin takes its activity from the dump or from the clock that reaches it, all 984 SRAM pins do, and so do the D pins of all 256 read registers. On the netlists before the repair stage took out read detours, the run failed on this count: ``dout1[15]`` of slot 1's south macro reached its register through a chain of eight repeaters, where the check expects at most one buffer (255 of 256 found), and before that ``dout1[26]`` of the same macro did too (254). A build of the new tree failed on it again (255), because an antenna diode on ``dout1[26]``'s net hid its two repeaters from the detour search. The windows are whole nanoseconds, and registers without a reset are unknown in the dump until first loaded, which OpenSTA counts as half a transition.
 
 OpenSTA's ``read_vcd`` misreads two kinds of value line. It takes an identifier code that begins with ``#`` on a vector or real value line for a timestamp and stops (``Error: stoll``), and it skips a real's value and reads its code as a token of its own, so a code that begins with ``b`` swallows the next token and one that begins with ``0``, ``1``, ``x``, ``z`` or ``u`` writes that value onto another variable. Icarus hands out the codes in order, so which variables get such codes changes with the netlists. ``flow/power/vcd_rewrite.sh`` therefore drops the SRAM model's real variables, which map to no pin, renames every code that begins with ``#``, escapes the scope names and stops on any line it does not recognise, and ``flow/power/vcd_audit.sh`` checks the result again before OpenSTA reads it. ``make power-vcd-check`` shows the fault and the cure on a generated case (``tests/cases/power_vcd_case.*``): ``read_vcd`` stops on the raw case, reads it with wrong activities once the ``#`` real is removed, and annotates all 20 pins with their expected activities once the case is rewritten. CI runs it.
 

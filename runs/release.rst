@@ -223,3 +223,36 @@ Commit 422b867 on a second machine
 ----------------------------------
 
 ``make signoff`` of 422b867, which changes only a run record after b48f240, ran in a fresh clone on a second machine of the same kind, with ``build/`` an empty link. It took 1 h 42 min and passed every step, and it reproduced the release builds byte for byte, by the sha256 prefixes that ``scripts/compare_builds.py`` prints: the engine's GDS ec33c222 and Liberty 7dde8830, the top's ``routed.odb`` 6b406a6c, ``eco_balanced_1.odb`` 3980be52, ``eco.odb`` 8f383c4a, GDS 70001040 and netlist 45bc277d. Both levels gave SIGNOFF PASS (28 and 31 checks, the record checks among them) with the same figures: setup +0.254 ns, hold +0.015 ns, flat skew 0.459 ns, idle 6.68 mW (12.53%). The SPEF files differ only in their ``*DATE`` line, which follows the commit's time. The final top holds 463 ``clkbuf_16``, 545 ``clkbuf_2``, 482 ``clkbuf_1`` and 323 delay cells.
+
+Commit e8ad967, the new clock tree
+----------------------------------
+
+The commit that builds the core clock tree from the floorplan (``clock_tree.rst``). Two ``make signoff`` runs in fresh clones, side by side, took 1:56:38 and 1:54:20 (peak 6.2 GB each) and gave the same results byte for byte at both levels (``scripts/compare_builds.py``: BUILDS MATCH, 92 of 92 engine and 100 of 100 top figures the same). The separator's stages took 48 s (tree), 222 s (balance), 941 s (global route), 827 s (detailed route), 1,222 s for the nine repair stages and 33 s (finish), with the two runs sharing the machine.
+
+==========================  ==========================================================================
+Step                        Result in both clean runs of e8ad967
+==========================  ==========================================================================
+``signoff-engine``          SIGNOFF PASS, 28 passed, the record check among them
+``signoff-separator``       SIGNOFF FAIL, 29 passed; failed: ``clocks`` (16 pins at 157.22 ps of slew
+                            at tt_025C_1v80, limit 150 ps) and ``record`` (cell area, excepted
+                            endpoints, power and wire length moved)
+``check-macros-final``      PASS
+``scan-shift``              PASS: 13 chains, 6,562 flip-flops, 142,488 ``scan_out`` bits and 137,802
+                            flip-flop states compared, 0 wrong
+``four-state``              PASS in all three power-up orders
+``power-ratio``             PASS: 7.44% (3.69 against 49.58 mW), 984 of 984 SRAM pins and 256 of 256
+                            read registers from the dump
+``power-breakdown``         done: the parts add up to 3.6902 mW
+``flat-timing``             PASS: func setup +0.105 ns, hold +0.070 ns; shift setup +5.774 ns
+``flat-skew``               PASS: 0.650 ns at ss (insertion 4.795 ns), 0.280 ns at ff (1.742 ns)
+``tree-check``              FAIL: 2 of 40 branches more than 10% off their estimate
+``views``                   written
+``views-readback-engine``   PASS: every compared port within 0.001 ns at all three corners
+``views-readback``          PASS: every compared port within 1% or 0.01 ns (largest 0.011 ns,
+                            ``scan_out[12]`` at ss); ``core_rst_n``, ``scan_en`` and ``test_mode`` not
+                            compared
+==========================  ==========================================================================
+
+The top's sign-off figures: setup +0.277 ns at ss_100C_1v60 (shift +5.773 ns), hold +0.070 ns at ff_n40C_1v95, the port registers within 0.177 ns (``core_clk``) and 0.143 ns (``ahb_hclk``) of their mean at ss, a drop of 0.26%, 17,457 cells in 168,011 um2. ``signoff run --record`` was not committed and ``signoff run --release`` was not run, because the ``clocks`` check fails. On the first build, ``make sram-margin`` gave +0.130 ns (``addr0``), +0.104 ns (``din0``), +0.191 ns (``csb0``), +0.332 ns (``addr1``) and +0.491 ns (``csb1``) at ff_n40C_1v95 beyond the 0.092 ns window, and ``READBACK_DERATES=1 make views-readback`` failed as it must, with the views' input constraints optimistic by up to 0.41 ns (setup) and 0.31 ns (hold) at ss.
+
+Release 1.1 stays the signed-off release.

@@ -34,6 +34,10 @@ views, loads not doubled  both       views            \-         \-      \-     
 repair as stages, twice   separator  routing repair   \-         \-      \-        \-         \-     \-          ``repeatability.rst``
 clean runs of 9085a8a     both       sign-off         +0.240     0       +0.016    0          0      182,803     ``release.rst``
 release 1.1, 2113210      both       sign-off         +0.254     0       +0.015    0          0      182,908     ``release.rst``
+tree from the floorplan   separator  final            +0.576     0       +0.086    0          \-     166,325     ``clock_tree.rst``
+tree, routed offsets      separator  routed           \-         \-      \-        0          0      \-          ``clock_tree.rst``
+tree, one routed round    separator  final            +0.525     0       +0.087    0          \-     167,726     ``clock_tree.rst``
+clean runs of e8ad967     both       sign-off         +0.277     0       +0.070    0          0      168,011     ``release.rst``
 ========================  =========  ===============  =========  ======  ========  =========  =====  ==========  ===========================
 
 The model's own evaluation runs are in ``model_sync_search.rst``.
