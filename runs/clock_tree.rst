@@ -33,7 +33,7 @@ Most of the idle power (4.23 of 6.68 mW, 63%) is the tree between the root and t
 The plan
 --------
 
-The specification's clock tree section gives the plan: a trunk, a root and 36 ``clkbuf_16`` placed by query from the floorplan in the channels and along the read edges and write strips, the gates and leaf buffers hung on them by quadrant and line, and every delay that the balance still needs below the gates. The plan was read by a reviewer before it was built (findings K1 to K10 in the design review). The figures below come from scratch builds of the new tree, each from the placed database of the release 1.1 build, through routing and the flow's own reports, ``make flat-skew`` and ``make power-ratio``.
+The specification's clock tree section gives the plan: a trunk, a root and about 38 more ``clkbuf_16`` placed by query from the floorplan in the channels and along the read edges and write strips, the gates and leaf buffers hung on them by quadrant and line, and every delay that the balance still needs below the gates. The plan was reviewed before it was built (findings K1 to K10 in the design review). The figures below come from scratch builds of the new tree, each from the placed database of the release 1.1 build, through routing and the flow's own reports, ``make flat-skew`` and ``make power-ratio``.
 
 First build
 -----------
