@@ -287,7 +287,7 @@ In one session the repair did not repeat from run to run: the incremental global
 - Split on extracted slew. The layout is extracted, and each net with a load over 0.6 ns of slew at ss gets a buffer half way from its driver to the centre of those loads, outside the macros, in front of the loads nearer to it than to the driver: a ``buf_8`` on a signal net, a ``clkbuf_16`` on a clock net, and one for each half of the loads on a clock net whose loads lie more than 400 um apart. The estimates of the step before use the platform's typical layer resistance, and long routes on met1 and met2 come out about twice as slow once extracted at ss. The net's antenna diodes are left unconnected. A second pass takes the nets still over, and a third pass after the hold repair takes the nets that its new routes slowed (in a clean build an ``o21ai_0`` whose net grew from 23 to 53 um round the legalized hold buffers went from 0.56 to 0.86 ns). Every pass also joins an SRAM read pin to its single load within 50 um again where its net runs through two or more long-wire repeaters, antenna diodes aside, which is how ``dout1[15]`` and ``dout1[26]`` of slot 1's south macro lost their detours.
 - The clock balance is not made again on the routed layout. The hold stage reports every leaf's arrival at ss on the extracted layout (``reports/eco_balanced.txt``), and ``make tree-check`` compares each branch above the gates with its placement estimate.
 - Hold. A hold buffer of the global route stage on a path that misses setup comes out when the hold slack through it at ff, less its own delay, keeps the 0.1 ns margin; then hold is repaired in both modes with that margin, which covers what the third split pass and the antenna rounds change after it.
-- Antennas. Every net left over is repaired for up to six rounds, the first two without a ratio margin, so that only the nets that break the rule take diodes, and the last four at 10%. Those rounds also put diodes on nets within the margin, and in a clean build 11 of them took a 1.2 mm SRAM address net from 0.49 to 0.81 ns at ss, so a fourth split pass follows, and then up to three antenna rounds without a margin for the nets that it made. The stage fails if more nets break the rule than after routing, a count that the repair stage writes to ``reports/routed_antennas.txt``. In the clean rebuilds of the release commit one net (``net11361``, into ``ahb_hrdata[27]``) stayed 15% over after three rounds without a margin.
+- Antennas. Every net left over is repaired for up to six rounds, the first two without a ratio margin, so that only the nets that break the rule take diodes, and the last four at 10%. Those rounds also put diodes on nets within the margin, and in a clean build 11 of them took a 1.2 mm SRAM address net from 0.49 to 0.81 ns at ss, so a fourth split pass follows, and then up to three antenna rounds without a margin for the nets that it made. The stage fails if more nets break the rule than after routing, a count that the repair stage writes to ``reports/routed_antennas.txt``. In the clean rebuilds of the release commit one net (``net11361``, into ``ahb_hrdata[27]``) stayed 15% over after three rounds without a margin. In the clean runs of the new tree's commit a262f3d one enable net (``net7315``, 162 um of met1 along the south write strip into the ``GATE`` pin of ``_368_``) stayed at a met1 side-area ratio of 733 against 400 through all six rounds, each of which put one more diode on it that the router did not join to the gate's met1 piece. A gate that still breaks the rule after the rounds now gets a buffer beside it, a ``buf_8`` on a signal net and a ``clkbuf_16`` on a clock net, whose larger input gate takes the long wire (0.7425 against 0.159 um2, a ratio of about 160 for the same wire). Every other cell is held while the buffers are legalized, because with them free the legalizer moved 54 cells and one net routed again broke the rule, and each round of buffers is followed by up to two diode rounds without a margin, three times at most.
 
 The cells that the repair takes out (delay cells, hold buffers, long-wire repeaters and antenna diodes) are left unconnected, because the router crashed on a cell destroyed in its session (a segmentation fault in pin access), and the finish stage removes them; it stops on any other cell with no signal pin connected.
 
