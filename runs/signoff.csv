@@ -23,16 +23,16 @@ separator,bench_load_end_ns,39356
 separator,bench_load_start_ns,26769
 separator,bench_pass_cycles,2081
 separator,bench_separation_cycles,12476
-separator,cell_area_um2,182908
+separator,cell_area_um2,168573
 separator,core_area_um2,5.71627e+06
 separator,die_area_um2,5.81993e+06
-separator,excepted_endpoints,524
+separator,excepted_endpoints,530
 separator,exceptions,10
-separator,hold_slack_ns,0.01452
+separator,hold_slack_ns,0.101203
 separator,max_delays_ns,12.5
 separator,period_ns,12.5
-separator,power_mw,93.5774
-separator,setup_slack_ns,0.253721
+separator,power_mw,90.3845
+separator,setup_slack_ns,0.541401
 separator,synth_cells,7065
-separator,timed_endpoints,9517
-separator,wire_length_um,1.84912e+06
+separator,timed_endpoints,9520
+separator,wire_length_um,1.79888e+06
