@@ -294,16 +294,16 @@ The cells that the repair takes out (delay cells, hold buffers, long-wire repeat
 Results after routing
 ~~~~~~~~~~~~~~~~~~~~~
 
-The figures come from the flow's own reports of the routed and extracted top (``build/separator/reports/final.txt``) and from ``make flat-skew``, with the engines read from their views and the SRAMs from their typical view, so they are estimates. They are those of the clean build of commit e8ad967 (``runs/clock_tree.rst``), whose sign-off is recorded in ``runs/release.rst``.
+The figures come from the flow's own reports of the routed and extracted top (``build/separator/reports/final.txt``) and from ``make flat-skew``, with the engines read from their views and the SRAMs from their typical view, so they are estimates. They are those of the clean build of commit 2aba603 (release 1.2, ``runs/clock_tree.rst``), whose sign-off is recorded in ``runs/release.rst``.
 
 =========================================  =====================================================
 Figure                                     Value
 =========================================  =====================================================
-setup, ss_100C_1v60                        +0.278 ns (func), +5.775 ns (shift)
-hold, ff_n40C_1v95                         +0.070 ns in both modes
+setup, ss_100C_1v60                        +0.543 ns (func), +4.323 ns (shift)
+hold, ff_n40C_1v95                         +0.101 ns in both modes
 global route overflow, router violations   0 and 0
-core clock at the sinks, both levels       4.15 to 4.80 ns at ss_100C_1v60, 1.46 to 1.74 ns at
-                                           ff_n40C_1v95 (spread 0.650 and 0.280 ns)
-core clock leaves after the routed round   4.41 to 4.89 ns at ss_100C_1v60 on the extracted
+core clock at the sinks, both levels       4.05 to 4.68 ns at ss_100C_1v60, 1.44 to 1.69 ns at
+                                           ff_n40C_1v95 (spread 0.626 and 0.245 ns)
+core clock leaves after the routed round   4.25 to 4.75 ns at ss_100C_1v60 on the extracted
                                            layout, before the hold and antenna stages
 =========================================  =====================================================

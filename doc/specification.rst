@@ -281,7 +281,7 @@ Level  Buffers                                 Place                            
 
 Before the tree is built, every enable gate that stands more than 150 um from the centre of its loads moves to that centre, clear of the engines. The placer leaves some gates up to 600 um from their registers or squeezed against an engine's side, and their nets then ran up to three times their length round the engine once routed. The engine gates, the datapath gates and the SRAM port gates stay where they are. A gate or leaf buffer within 150 um of its quadrant's read edge or write strip then hangs on that line's stretch driver, and every other one is a band sink. The band drivers hang one level higher than the stretch drivers, because most band gates lie further from their registers, and each takes sinks on one side of the engines only, so that its net never runs round an engine. The registers that no gate stops are grouped by quadrant and line into leaves of at most 16 clock pins within 150 um, each behind a ``clkbuf_4`` or ``clkbuf_8`` at its centre, and that buffer is the sink.
 
-The engine gates and the datapath gates hang on level 3. Each engine's own tree reaches its registers 1.49 to 1.87 ns after its pin at ss_100C_1v60, and each engine gate stands within 200 um of its engine's clock pin. The formatter's datapath gate feeds 14 enable gates, so its registers lie two gates deep, and capture's datapath gate drives registers at the west edge 1.6 mm from it. A datapath hub stands below its gate on the engines' south edge, so that the wire from the root runs down the gap between the engines and along their edge instead of round an engine.
+No gate stays near the root for its enable's timing, since an earlier gate clock leaves its enable less time, not more. The datapath and engine gates hang on level 3 for their registers' depth, and capture's datapath gate, clocked 1.44 ns after the pin at ss_100C_1v60, has the tightest enable of the 76 gates: from ``smp_valid``, whose input delay is referred to the port registers at about 4.65 ns, through an input buffer, two repeaters and six gates to its ``GATE`` pin, with +0.376 ns in the flow's own timing of the release 1.2 layout (extracted, without the derate). The engine gates and the datapath gates hang on level 3. Each engine's own tree reaches its registers 1.49 to 1.87 ns after its pin at ss_100C_1v60, and each engine gate stands within 200 um of its engine's clock pin. The formatter's datapath gate feeds 14 enable gates, so its registers lie two gates deep, and capture's datapath gate drives registers at the west edge 1.6 mm from it. A datapath hub stands below its gate on the engines' south edge, so that the wire from the root runs down the gap between the engines and along their edge instead of round an engine.
 
 Below each gate, its loads are split into leaves of at most 16 clock pins within 150 um, each behind a clock buffer, and a gate whose loads spread over more than 450 um drives them through a ``clkbuf_16`` beside it.
 

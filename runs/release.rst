@@ -256,3 +256,78 @@ Step                        Result in both clean runs of e8ad967
 The top's sign-off figures: setup +0.277 ns at ss_100C_1v60 (shift +5.773 ns), hold +0.070 ns at ff_n40C_1v95, the port registers within 0.177 ns (``core_clk``) and 0.143 ns (``ahb_hclk``) of their mean at ss, a drop of 0.26%, 17,457 cells in 168,011 um2. ``signoff run --record`` was not committed and ``signoff run --release`` was not run, because the ``clocks`` check fails. On the first build, ``make sram-margin`` gave +0.130 ns (``addr0``), +0.104 ns (``din0``), +0.191 ns (``csb0``), +0.332 ns (``addr1``) and +0.491 ns (``csb1``) at ff_n40C_1v95 beyond the 0.092 ns window, and ``READBACK_DERATES=1 make views-readback`` failed as it must, with the views' input constraints optimistic by up to 0.41 ns (setup) and 0.31 ns (hold) at ss.
 
 Release 1.1 stays the signed-off release.
+
+Commit a262f3d, the leaf buffer sized for its loads
+---------------------------------------------------
+
+The commit after e8ad967 that puts a ``clkbuf_16`` in front of more than 8 clock loads. Two ``make signoff`` runs in fresh clones, side by side, both stopped after 1:15:42 and 1:15:49 in the repair's first antenna stage. The engine gave SIGNOFF PASS with 28 checks in both, and both builds were the same up to the stage that stopped (the engine's GDS ec33c222 and the top's ``eco_split_3.odb`` 0601f896 in each). The separator's stages took 36 s (tree), 183 s (balance), 649 s (global route), 351 s (detailed route) and 1,428 s for the six repair stages that ran.
+
+The antenna stage found 29 nets over their ratio after the third split pass and left one after its six rounds: ``net7315``, the enable of the clock gate ``_368_``, which ran 162 um on met1 along the south write strip into the gate's ``GATE`` pin and stayed at a met1 side-area ratio of 733 against 400. Each of the last three rounds put one more diode on it, and the router joined none of them to the gate's met1 piece, so the stage stopped with one violation against none after routing, and every step after it failed for want of the final layout. Commit 2aba603 puts a buffer beside a gate that still breaks the rule after the rounds (``doc/floorplan.rst``, routing repair). On a copy of the first run's build, the stage run again from ``eco_split_3.odb`` put one ``buf_8`` in front of ``_368_/GATE``, moved no other cell, routed its two nets again and ended with no antenna violation (558 s).
+
+Release 1.2, commit 2aba603 with its record in 9230b0e
+------------------------------------------------------
+
+The new clock tree with the antenna stage's buffers, run as ``make signoff`` in two fresh clones side by side, each with ``build/`` an empty link and an empty ``HOME``: 2 h 3 min (2:02:31) and 2 h 1 min (2:01:26), peak 6.3 GB each, while a copy of the a262f3d build was taken on from its antenna stage to the top's sign-off on the same machine. The separator's stages took 44 s (tree), 217 s (balance), 794 s (global route), 400 s (detailed route), 1,748 s for the nine repair stages and 40 s (finish) in the first. ``scripts/compare_builds.py`` on the two build folders gave (excerpt):
+
+.. code-block:: text
+
+   engine/6_final.gds                   same      ec33c22204677a8a
+   engine/engine_ss.lib                 same      7dde883074f2b6f8
+   separator/routed.odb                 same      aa6688b5602a7926
+   separator/eco_balanced_1.odb         same      a61d6d2704f6e292
+   separator/eco_antennas.odb           same      7dafdbebe14f69de
+   separator/eco.odb                    same      eb04f54c5425c460
+   separator/6_final.gds                same      e0683f25f7aa9bd5
+   separator/6_final.v                  same      fc53baed3b18cdf5
+   separator/6_final.slow.spef          same      4e06376d88363fa5
+   views/separator_ss.lib               same      ee191c0038b95b45
+   engine verdict same: PASS / PASS
+   engine figures: 92 of 92 the same (run times left out: rtl_simulation_s)
+   separator verdict same: FAIL / FAIL
+   separator figures: 100 of 100 the same (run times left out: rtl_simulation_s)
+   BUILDS MATCH
+
+==========================  ==========================================================================
+Step                        Result in both clean runs of 2aba603
+==========================  ==========================================================================
+``signoff-engine``          SIGNOFF PASS, 28 passed, the record check among them
+``signoff-separator``       SIGNOFF FAIL, 29 passed; failed: ``clocks``, only on the pending row
+                            ``separator:clocks``, under which nothing failed any more; open:
+                            ``record`` (the figures of release 1.1); not applicable: frozen,
+                            rebuilt, faults
+``check-macros-final``      PASS
+``scan-shift``              PASS: 13 chains, 6,562 flip-flops, 142,488 ``scan_out`` bits and 137,802
+                            flip-flop states compared, 0 wrong
+``four-state``              PASS in all three power-up orders
+``power-ratio``             PASS: 7.42% (3.68 against 49.64 mW), 984 of 984 SRAM pins and 256 of 256
+                            read registers from the dump
+``power-breakdown``         done: the parts add up to 3.6821 mW
+``flat-timing``             PASS: func setup +0.346 ns, hold +0.101 ns; shift setup +4.323 ns
+``flat-skew``               PASS: 0.626 ns at ss (insertion 4.680 ns), 0.245 ns at ff (1.686 ns)
+``tree-check``              FAIL: 2 of 40 branches more than 10% off their estimate
+                            (``clock_tree_write_inner_south_east`` -11.8%,
+                            ``clock_tree_band_2_south_east`` -11.0%)
+``views``                   written
+``views-readback-engine``   PASS: every compared port within 0.001 ns at all three corners
+``views-readback``          PASS: every compared port within 1% or 0.01 ns (largest 0.011 ns,
+                            ``scan_out[12]`` at ss); ``core_rst_n``, ``scan_en`` and ``test_mode`` not
+                            compared
+==========================  ==========================================================================
+
+The top's sign-off figures: setup +0.541 ns at ss_100C_1v60 (shift +4.321 ns), hold +0.101 ns at ff_n40C_1v95, the worst clock pin at 106 ps of slew at tt_025C_1v80, no pin over the slew, capacitance or fanout limits, no antenna net, no DRC violation, the port registers within 0.130 ns of their mean at ss, a drop of 0.26%, 17,382 cells in 168,573 um2. ``runs/signoff.csv`` was recorded again from the first run's build (``signoff run --record``, which changed cell area, excepted endpoints 524 to 530, timed endpoints, hold and setup slack, power and wire length) and committed on its own (9230b0e), which changes no input of the build, and the next commit took the ``clocks`` and ``record`` rows off the pending list and left the tree check's row. With those files both builds were judged again:
+
+==================================================================  ===========================================================
+Run                                                                 Verdict
+==================================================================  ===========================================================
+first build, ``signoff run signoff/engine.toml --release -j 4``     SIGNOFF PASS, 28 passed; not applicable: frozen, macros,
+                                                                    rebuilt, levels, goals, faults
+first build, ``signoff run signoff/separator.toml --release -j 6``  SIGNOFF PASS, 31 passed; not applicable: frozen, rebuilt,
+                                                                    faults
+second build, ``signoff run signoff/separator.toml -j 4``           SIGNOFF PASS, 31 passed, the record
+                                                                    check among them; not applicable: frozen,
+                                                                    rebuilt, faults
+==================================================================  ===========================================================
+
+Each run had its own ``--out``. On the first build after its ``make signoff``, ``make sram-margin`` gave +0.104 ns (``addr0``), +0.120 ns (``din0``), +0.195 ns (``csb0``), +0.368 ns (``addr1``) and +0.499 ns (``csb1``) at ff_n40C_1v95 beyond the 0.092 ns window, and ``READBACK_DERATES=1 make views-readback`` failed as it must, with the views' input constraints optimistic by up to 0.401 ns (setup, ``res_ready``) and 0.330 ns (hold, ``scan_in[11]``) at ss.
+
+Release 1.2 is commit c2d5bc6: the build of 2aba603, which is the same for every input, with the figures that its sign-off is held to. The tree check's miss stays open (``clock_tree.rst``).

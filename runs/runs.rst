@@ -38,6 +38,8 @@ tree from the floorplan   separator  final            +0.576     0       +0.086 
 tree, routed offsets      separator  routed           \-         \-      \-        0          0      \-          ``clock_tree.rst``
 tree, one routed round    separator  final            +0.525     0       +0.087    0          \-     167,726     ``clock_tree.rst``
 clean runs of e8ad967     both       sign-off         +0.277     0       +0.070    0          0      168,011     ``release.rst``
+clean runs of a262f3d     both       repair           \-         \-      \-        0          \-     \-          ``release.rst``
+release 1.2, 2aba603      both       sign-off         +0.541     0       +0.101    0          0      168,573     ``release.rst``
 ========================  =========  ===============  =========  ======  ========  =========  =====  ==========  ===========================
 
 The model's own evaluation runs are in ``model_sync_search.rst``.
