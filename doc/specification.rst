@@ -155,7 +155,7 @@ T is CONFIG's timing_threshold. A positive error means that the late window give
 Estimates
 ~~~~~~~~~
 
-Over the window n = n_e + 1 to n_s + 512, the estimator sums SC of cacc[n] and SI of I[n], each as signed 24-bit numbers into 33-bit sums, and SA of ``|D[n]|`` at the symbol ends inside the window. cacc[n] and I[n] are the values used for sample n, before its own update. The window starts after the run has ended, so it holds 505 to 511 samples, and the sums are still scaled as 512.
+Over the window n = n_e + 1 to n_s + 512, the estimator sums SC of the unwrapped phase P[n] and SI of I[n] into 33-bit sums, and SA of ``|D[n]|`` at the symbol ends inside the window. cacc[n] and I[n] are the values used for sample n, before its own update. P[n_e + 1] is cacc[n_e + 1] as a signed 24-bit number, and each later P[n] is P[n-1] plus the step cacc[n] - cacc[n-1] taken as a signed 24-bit number. P therefore follows the phase continuously where cacc wraps past 2^23 inside the window. SC is kept modulo 2^33, and I[n] is summed as a signed 24-bit number. The window starts after the run has ended, so it holds 505 to 511 samples, and the sums are still scaled as 512.
 
 At the end of a pass in which the sync was found, with Cm = SC >> 9, Im = SI >> 9 and nc = n_s + 256:
 

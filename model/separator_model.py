@@ -9,6 +9,7 @@ from pathlib import Path
 
 MASK24 = (1 << 24) - 1
 MASK32 = (1 << 32) - 1
+MASK33 = (1 << 33) - 1
 
 SEGMENT_WORDS = 1028
 SAMPLES = 2048
@@ -184,6 +185,8 @@ def run_pass(segment, tracked, other, config, trace=None):
     collected = 0
     window_end = None
     timing_from = None
+    window_phase = None
+    cacc_previous = 0
 
     for n in range(SAMPLES):
         # Subtract the other burst
@@ -211,9 +214,15 @@ def run_pass(segment, tracked, other, config, trace=None):
         d_history.append(d)
 
         # Sum the estimator window, using cacc and I before this sample's update
+        # The phase follows cacc across its wrap, so that SC averages a continuous phase.
         if window_end is not None and n <= window_end:
-            result.sc += signed(cacc, 24)
+            if window_phase is None:
+                window_phase = signed(cacc, 24)
+            else:
+                window_phase += signed(cacc - cacc_previous, 24)
+            result.sc = (result.sc + window_phase) & MASK33
             result.si += signed(integrator, 24)
+        cacc_previous = cacc
 
         s_shown = "-" if s is None else s
         decision = None

@@ -64,9 +64,9 @@ to = ["u_core_reset.first_q", "u_core_reset.second_q"]
 reason = "the core reset asserts asynchronously and is released through the two-stage reset synchronizer"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["core_running"]
-reason = "the core side's running flag clears the AHB side's running synchronizer asynchronously while the core is in reset"
+reason = "the core side's running flag, which the core reset clears, reaches the AHB slave through u_running_sync, a two-stage synchronizer of ahb_hclk without a reset"
 
 [[crossing]]
 scheme = "qualified"

@@ -44,6 +44,15 @@ module estimator (
   logic        integrator_carry;
   logic [15:0] integrator_high;
   logic [15:0] correction_upper;
+  logic        window_open;
+  logic        window_late;
+  logic [23:0] correction_previous;
+  logic [23:0] correction_step;
+  logic        turn_up;
+  logic        turn_down;
+  logic [8:0]  turn_count;
+  logic [8:0]  turn_next;
+  logic [15:0] turn_upper;
   logic [15:0] integrator_upper;
   logic [19:0] magnitude_total;
 
@@ -66,10 +75,45 @@ module estimator (
   logic        new_same;
   logic        long_frame;
 
+  // Count the turns of cacc across its 24-bit wrap point
+  // The phase summed is cacc[n] + 2^24 * turn_count, which follows cacc
+  // continuously from the window's first sample. A step that keeps its sign
+  // but flips the sign of cacc has crossed the wrap point, not zero.
+  assign correction_step = correction - correction_previous;
+  assign turn_up = !correction_previous[23] && correction[23] && !correction_step[23];
+  assign turn_down = correction_previous[23] && !correction[23] && correction_step[23];
+
+  always_comb begin
+    turn_next = turn_count;
+    if (!window_open) begin
+      turn_next = '0;
+    end else if (turn_up) begin
+      turn_next = turn_count + 9'd1;
+    end else if (turn_down) begin
+      turn_next = turn_count - 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
+      window_open <= 1'b0;
+      window_late <= 1'b0;
+      turn_count <= '0;
+    end else begin
+      window_late <= window;
+      if (window) begin
+        window_open <= 1'b1;
+        turn_count <= turn_next;
+        correction_previous <= correction;
+      end
+    end
+  end
+
   // Sum over the window, each 33-bit total in two halves with a registered carry
-  // The upper halves take the last carry one cycle after the window closes,
-  // which is before the wrap-up reads them.
+  // The upper halves take the last carry and turn count one cycle after the
+  // window closes, which is before the wrap-up reads them.
   assign correction_upper = window ? 16'($signed(correction[23:17])) : 16'd0;
+  assign turn_upper = window_late ? {turn_count, 7'd0} : 16'd0;
   assign integrator_upper = window ? 16'($signed(integrator[23:17])) : 16'd0;
 
   always_ff @(posedge clk) begin
@@ -82,7 +126,7 @@ module estimator (
       integrator_high <= '0;
       magnitude_total <= '0;
     end else begin
-      correction_high <= correction_high + correction_upper + 16'(correction_carry);
+      correction_high <= correction_high + correction_upper + turn_upper + 16'(correction_carry);
       integrator_high <= integrator_high + integrator_upper + 16'(integrator_carry);
       if (window) begin
         {correction_carry, correction_low} <= {1'b0, correction_low} + {1'b0, correction[16:0]};
