@@ -6,7 +6,7 @@ The burst separator has three interfaces and a test port. Samples arrive on a 32
 Ports of the separator
 ----------------------
 
-A transfer on either stream takes place on a rising edge of ``core_clk`` with valid and ready both high.
+A transfer on either stream takes place on a rising edge of ``core_clk`` with valid and ready both high. The source may lower ``smp_valid`` before its word is taken.
 
 ================  =====  ==========  =====================================================
 Port              Dir    Clock       Use
@@ -63,7 +63,7 @@ The block accepts word 0 of a segment only while a buffer slot is free. Once wor
 A segment of any other length is dropped and counted in ``DROPPED``, and its slot is freed:
 
 * If ``smp_last`` comes with a word before word 1027, that word ends the segment.
-* If word 1027 comes without ``smp_last``, the block goes on accepting words and discards them up to and including the next word with ``smp_last``.
+* If word 1027 comes without ``smp_last``, the block goes on accepting words and discards them up to and including the next word with ``smp_last``. The segment is counted in ``DROPPED`` and its slot is freed at word 1027, and STATUS bit 6 stays set until the word with ``smp_last``.
 
 A dropped segment produces no result record.
 
@@ -115,7 +115,7 @@ After every release of the core reset, the block sends one word of 0x5EB00001 wi
 Order and timing
 ~~~~~~~~~~~~~~~~
 
-Records leave in the order in which the engines finish. When both engines have a record ready, the formatter takes the engine that did not send the previous record, and engine 0 after a reset. A record is sent whole before the next one starts. ``res_valid``, once high, stays high with the word unchanged until ``res_ready`` is high.
+Records leave in the order in which the engines finish, except that when both engines have a record waiting, the formatter takes the engine that did not send the previous record, and engine 0 after a reset. A record is sent whole before the next one starts. ``res_valid``, once high, stays high with the word unchanged until ``res_ready`` is high.
 
 For a segment that finds an engine free and the result stream ready, word 0 of its record is sent at most 13,200 cycles after the segment's last word was accepted, and each pass takes at most 2,200 cycles. The testbench reports both figures.
 
@@ -148,7 +148,7 @@ Offset   Name        Access  Reset       Content
 0x018    SCRATCH     RW      0           no function
 =======  ==========  ======  ==========  ==================================================
 
-Reads of other addresses return zero and writes to them have no effect, both with an OKAY response.
+Writes to the read-only registers have no effect and get OKAY. Reads of other addresses return zero and writes to them have no effect, both with an OKAY response.
 
 ========  =================  =====  ===========================================================
 CONFIG    Field              Reset  Use
@@ -166,10 +166,11 @@ A write of 0 or 7 to ``pass_limit`` stores 6. Each engine copies CONFIG when it 
 ========  =============================================================
 STATUS    Meaning
 ========  =============================================================
-3:0       slot n is not free
+3:0       slot n is not free, for slots 0 to 3 only
 5:4       engine n holds a job
 6         a segment is being received
 7         a record or abort word is waiting on the result stream
+31:8      zero
 ========  =============================================================
 
 Counters count in the core cycle in which the event happens. A read returns the value in the core cycle in which the read is performed, so an event in that same cycle is counted in the next read.
@@ -177,7 +178,7 @@ Counters count in the core cycle in which the event happens. A read returns the 
 Bus timing
 ~~~~~~~~~~
 
-Every access crosses into the core clock domain and back, so the slave inserts wait states (``ahb_hreadyout`` low) in every transfer. An ERROR response takes two cycles: ``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high. IDLE and BUSY transfers get a zero-wait OKAY. The slave accepts an address phase in the first ``ahb_hclk`` cycle after ``ahb_hresetn`` rises.
+Every access crosses into the core clock domain and back, so the slave inserts wait states (``ahb_hreadyout`` low) in every transfer. An ERROR response takes two cycles: ``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high. IDLE and BUSY transfers get a zero-wait OKAY. The slave accepts an address phase in the first ``ahb_hclk`` cycle after ``ahb_hresetn`` rises. ``ahb_hclk`` may stop between transfers.
 
 Resets
 ------
@@ -198,11 +199,11 @@ Both resets are active low.
      - 8 cycles of ahb_hclk
      - clears the AHB slave's control state only
 
-While the core is in reset, ``smp_ready`` and ``res_valid`` are low, and the AHB slave answers every access with ERROR. The core is seen to be in reset by the AHB slave until at most 6 ``ahb_hclk`` cycles after ``core_rst_n`` rises, and ``smp_ready`` rises at most 12 core cycles after ``core_rst_n`` rises.
+While the core is in reset, ``smp_ready`` and ``res_valid`` are low, and the AHB slave answers every access with ERROR. An access that gets ERROR because the slave sees the core in reset has no effect. The core is seen to be in reset by the AHB slave until at most 6 ``ahb_hclk`` cycles after ``core_rst_n`` rises, and ``smp_ready`` rises at most 12 core cycles after ``core_rst_n`` rises.
 
 The outcome of an access in flight depends on where the reset falls:
 
-* Core reset during a register access: the access gets ERROR. A write may or may not have taken effect before the reset, and the reset clears the register anyway.
+* Core reset during a register access: the access gets ERROR, unless it ends within 4 ``ahb_hclk`` cycles of the reset's assertion, when it may get OKAY because the core performed it before the reset (a read then returns the value from before the reset). A write may or may not have taken effect before the reset, and the reset clears the register anyway.
 * AHB reset during a write: the write takes effect either completely or not at all, depending on whether the core side saw the request before the AHB side withdrew it. You must read the register back, or write it again, after an AHB reset.
 * AHB reset during a read: the read has no effect on the core.
 * AHB reset alone never disturbs the streams, the engines or the registers.

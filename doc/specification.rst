@@ -148,7 +148,7 @@ Bit timing and decisions
 After the sync, a down-counter s makes the symbol ends, starting as if n_s had been one: s[n_s + 1] = 7. The timing accumulator A_t (18 bits signed) and the pending adjustment adj start at zero. At each sample n after the run has ended:
 
 1. If s[n] is 0, n ends a symbol. The decision is 1 if D[n] > 0, else 0. Then s[n+1] = 7 + adj and adj = 0. Otherwise s[n+1] = s[n] - 1.
-2. If n >= n_s + 9 and s[n-1] is 0, the timing error is ``e_t = |D[n]| - |D[n-2]|`` and A_t = A_t + e_t. If A_t >= T, adj = +1 and A_t = 0. If A_t <= -T, adj = -1 and A_t = 0.
+2. If n >= n_s + 9 and s[n-1] is 0, the timing error is ``e_t = |D[n]| - |D[n-2]|`` and A_t = A_t + e_t. If A_t >= T, adj = +1 and A_t = 0. Otherwise, if A_t <= -T, adj = -1 and A_t = 0.
 
 T is CONFIG's timing_threshold. A positive error means that the late window gives the larger metric, so the next symbol is lengthened by one sample. The first 120 decisions after n_s become d_new[25] to d_new[144] in order. Decisions not reached by the end of the pass are zero.
 
