@@ -62,7 +62,8 @@
       "+test=wrong_length",
       "+test=frames",
       "+test=bch",
-      "+test=passes"
+      "+test=passes",
+      "+test=phase_wrap"
     ],
     "instance": "dut.u_engine0"
   },

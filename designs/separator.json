@@ -74,7 +74,8 @@
       "+test=wrong_length",
       "+test=frames",
       "+test=bch",
-      "+test=passes"
+      "+test=passes",
+      "+test=phase_wrap"
     ]
   },
   "spec": "doc/specification.rst",

@@ -25,6 +25,8 @@ DEVIATION_RAD = 1.1
 CONFIG_LIMIT3 = (model.CONFIG_RESET & ~0x7) | 3
 TAG_BASE = 0xC5A00000
 COARSE_ERROR_HZ = 3.0
+PHASE_WRAP_HEADER = 0x00592BDD
+PHASE_WRAP_LEVEL_LIMIT = 160
 
 BurstResult = namedtuple("BurstResult", "equal first freq_hz found")
 
@@ -110,6 +112,7 @@ class CaseSpec:
         self.tag = 0
         self.start = 0
         self.coarse = []
+        self.fixed_coarse = None
 
 
 def build_segment(case):
@@ -123,11 +126,14 @@ def build_segment(case):
     samples_i = np.clip(np.round(signal.real + noise[0]), -128, 127).astype(int)
     samples_q = np.clip(np.round(signal.imag + noise[1]), -128, 127).astype(int)
 
-    # Write the header, with coarse frequencies a few hertz off
-    case.coarse = []
-    for burst in case.bursts:
-        error = rng.uniform(-COARSE_ERROR_HZ, COARSE_ERROR_HZ)
-        case.coarse.append(int(round((burst.freq_hz + error) * FREQ_UNITS_PER_HZ)) & model.MASK24)
+    # Write the header, with coarse frequencies a few hertz off unless the case fixes them
+    if case.fixed_coarse is None:
+        case.coarse = []
+        for burst in case.bursts:
+            error = rng.uniform(-COARSE_ERROR_HZ, COARSE_ERROR_HZ)
+            case.coarse.append(int(round((burst.freq_hz + error) * FREQ_UNITS_PER_HZ)) & model.MASK24)
+    else:
+        case.coarse = list(case.fixed_coarse)
     if not case.start:
         case.start = int(rng.integers(0, 1 << 32))
 
@@ -172,6 +178,14 @@ def random_collision(rng, name, description, seed, ratio=(0.3, 1.0), separation=
 
 # Model run and comparison
 
+def record_frame(record, base):
+    frame = 0
+    for word in record[base:base + 4]:
+        frame = (frame << 32) | word
+    frame >>= 8
+    return [(frame >> (144 - i)) & 1 for i in range(25, 145)]
+
+
 class Outcome:
     def __init__(self, case, words):
         self.words = words
@@ -183,11 +197,7 @@ class Outcome:
         self.bursts = []
         for index, burst in enumerate(case.bursts):
             base = 1 + 8 * index
-            frame = 0
-            for word in self.record[base + 4:base + 8]:
-                frame = (frame << 32) | word
-            frame >>= 8
-            decoded = [(frame >> (144 - i)) & 1 for i in range(25, 145)]
+            decoded = record_frame(self.record, base + 4)
             equal = decoded[:burst.length() - 24] == burst.bits[25:burst.length() + 1]
             tau = (self.record[base + 1] - case.start) & model.MASK32
             freq_hz = model.signed(self.record[base + 2], 24) / FREQ_UNITS_PER_HZ
@@ -288,6 +298,13 @@ def case_list():
         cases.append(search(f"spare{index}", "typical collision", 2300 + 100 * index, 50,
                             lambda o: typical(o) and o.converged))
 
+    # One burst whose loop correction wraps past 2^23 inside the estimator window
+    bursts = [BurstSpec(110.0, 2.84, 1123.64, 104, False)]
+    case = fixed_case("phase_wrap", "one short burst 9 Hz above its header, cacc wraps inside the window",
+                      2701, bursts, 2.0)
+    case.fixed_coarse = [PHASE_WRAP_HEADER, PHASE_WRAP_HEADER]
+    cases.append(case)
+
     for index, case in enumerate(cases):
         case.tag = TAG_BASE | (index << 4) | 0x5
     return cases
@@ -310,6 +327,15 @@ def check_case(case, outcome):
         require(outcome.record[9] & 0xC == 0x8, "bch_errors: burst B flags")
     if case.name == "limit3":
         require(outcome.passes == 3 and not outcome.converged, "limit3: pass count")
+    if case.name == "phase_wrap":
+        level = outcome.record[4] & 0xFF
+        frame_a = record_frame(outcome.record, 5)
+        frame_b = record_frame(outcome.record, 13)
+        length = 144 if frame_a[0] else 112
+        copied = frame_a[:length - 24] == frame_b[:length - 24]
+        require(level < PHASE_WRAP_LEVEL_LIMIT and not copied,
+                f"phase_wrap: burst A level {level} (limit {PHASE_WRAP_LEVEL_LIMIT}), "
+                f"burst B {'repeats' if copied else 'differs from'} A's frame bits")
 
 
 # Segments built sample by sample
@@ -411,10 +437,11 @@ def write_cases(out_dir):
         for burst, result in zip(case.bursts, outcome.bursts):
             row += [yes_no(result.equal), str(burst.tau), str(result.first),
                     f"{burst.freq_hz:.1f}", f"{result.freq_hz:.1f}"]
+        row += ["-"] * (5 * (2 - len(case.bursts)))
         row.append(case.description)
         rows.append(row)
-        print(f"{case.name:11s} passes {outcome.passes} converged {outcome.converged} "
-              f"frames {yes_no(outcome.bursts[0].equal)}/{yes_no(outcome.bursts[1].equal)}", flush=True)
+        frames = "/".join(yes_no(result.equal) for result in outcome.bursts)
+        print(f"{case.name:11s} passes {outcome.passes} converged {outcome.converged} frames {frames}", flush=True)
     rows += write_built_cases(out_dir, TAG_BASE + 0x100)
 
     header = ["name", "config", "passes", "converged"]

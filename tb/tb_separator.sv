@@ -6,7 +6,7 @@ module tb_separator;
   timeprecision 1ps;
 
   // Interface sizes and fixed words
-  localparam int CASES = 18;
+  localparam int CASES = 19;
   localparam int SEGMENT_WORDS = 1028;
   localparam int RECORD_WORDS = 18;
   localparam int SLOTS = 4;
@@ -28,6 +28,9 @@ module tb_separator;
   localparam int READY_SLACK = 64;
   localparam int AHB_ERROR_GRACE = 4;
   localparam int AHB_WAIT_LIMIT = 200;
+
+  // Level limit of burst A in a one-burst segment
+  localparam int SINGLE_LEVEL_LIMIT = 160;
 
   // Register offsets
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -202,7 +205,7 @@ module tb_separator;
     string path;
     case_names = '{"work0", "work1", "work2", "work3", "short_pair", "long_pair",
                    "bch_errors", "limit6", "early4", "r4_late", "limit3", "toa_ramp",
-                   "spare0", "spare1", "spare2", "spare3", "long_run", "strong"};
+                   "spare0", "spare1", "spare2", "spare3", "long_run", "strong", "phase_wrap"};
     for (int c = 0; c < CASES; c++) begin
       path = {"tests/cases/", case_names[c], ".seg.hex"};
       load_hex(path, SEGMENT_WORDS);
@@ -240,6 +243,7 @@ module tb_separator;
   bit          seg_qualifies [MAX_SEGMENTS];
   int          seg_epoch [MAX_SEGMENTS];
   int          seg_separation [MAX_SEGMENTS];
+  bit          seg_single_burst [MAX_SEGMENTS];
   logic [31:0] seg_record [MAX_SEGMENTS][RECORD_WORDS];
 
   // Pairs whose records must leave in this order
@@ -264,6 +268,7 @@ module tb_separator;
     seg_words[s] = words;
     seg_state[s] = SEG_PLANNED;
     seg_slot[s] = -1;
+    seg_single_burst[s] = 0;
     seg_top_a[s] = 8'(random_word());
     seg_top_b[s] = 8'(random_word());
     if (keep_header) begin
@@ -505,6 +510,31 @@ module tb_separator;
     end
   endfunction
 
+  // Checks of a segment that holds one burst
+  function automatic void check_single_burst(int s);
+    int level;
+    int last;
+    bit repeated;
+    string relation;
+    level = int'(received[4][7:0]);
+    last = frame_bit(5, 25) ? 144 : 112;
+    repeated = 1;
+    for (int b = 25; b <= last; b++) begin
+      if (frame_bit(13, b) != frame_bit(5, b)) begin
+        repeated = 0;
+      end
+    end
+    relation = "differs from";
+    if (repeated) begin
+      relation = "repeats";
+    end
+    if (level >= SINGLE_LEVEL_LIMIT || repeated) begin
+      fail($sformatf("%s: burst A level %0d (limit %0d), burst B %s A's frame bits 25 to %0d", seg_label[s],
+                     level, SINGLE_LEVEL_LIMIT, relation, last));
+    end
+    note($sformatf("%s: burst A level %0d, burst B %s A's frame bits 25 to %0d", seg_label[s], level, relation, last));
+  endfunction
+
   // One word on the result stream
   function automatic void result_word(logic [31:0] data, logic last);
     int s;
@@ -570,6 +600,9 @@ module tb_separator;
         note($sformatf("%s word %0d (%s): 0x%08h, expected 0x%08h", seg_label[s], i, field, received[i], seg_record[s][i]));
         mismatches++;
       end
+    end
+    if (seg_single_burst[s]) begin
+      check_single_burst(s);
     end
     check_record_form(s);
     if (mismatches > 0) begin
@@ -2029,6 +2062,21 @@ module tb_separator;
     check_counters("after the pass cases");
   endtask
 
+  task automatic run_phase_wrap();
+    int s;
+    set_ready(READY_ALWAYS);
+    expect_register(ADDR_CONFIG, CONFIG_RESET, "CONFIG");
+
+    // Send the segment exactly as generated, one word a cycle
+    s = queue_segment("phase_wrap", SEGMENT_WORDS, 1);
+    seg_top_a[s] = case_segment[seg_case[s]][1][31:24];
+    seg_top_b[s] = case_segment[seg_case[s]][2][31:24];
+    seg_single_burst[s] = 1;
+    expect_case(s, 6, 0);
+    wait_records();
+    check_counters("after the phase wrap case");
+  endtask
+
   // Clocks with a phase and drift of their own in each run
   task automatic start_clocks();
     fork
@@ -2087,10 +2135,10 @@ module tb_separator;
   endtask
 
   initial begin : main
-    string runs [12];
+    string runs [13];
     real drift;
     runs = '{"workload", "idle", "registers", "core_reset", "ahb_reset", "both_resets",
-             "backpressure", "full_queue", "wrong_length", "frames", "bch", "passes"};
+             "backpressure", "full_queue", "wrong_length", "frames", "bch", "passes", "phase_wrap"};
 
     // Run settings
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -2100,7 +2148,7 @@ module tb_separator;
       core_period = 12.5;
     end
     run_index = -1;
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < $size(runs); i++) begin
       if (runs[i] == test_name) begin
         run_index = i;
       end
@@ -2189,6 +2237,7 @@ module tb_separator;
       "frames": run_frames();
       "bch": run_bch();
       "passes": run_passes();
+      "phase_wrap": run_phase_wrap();
       default: fail("no such run");
     endcase
 
