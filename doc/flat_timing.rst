@@ -18,14 +18,14 @@ Target                 Report
 
 Each report lists the inputs with their SHA-256 and date, the sessions with their run times, and the figures, and it ends with one ``PASS`` or ``FAIL`` line. The target exits non-zero on ``FAIL``. The files of each session (log, worst paths, boundary paths as text and JSON, the annotation report) are kept in a folder of its own under ``build/flat/``.
 
-Setup is timed at ss_100C_1v60 with the max-RC SPEFs and hold at ff_n40C_1v95 with the min-RC SPEFs, each corner and mode in a session of its own. The mode is passed to ``flow/separator/separator.sdc`` as ``SIGNOFF_MODE``, and ``::clock_tree_built`` is set, so every clock is propagated. The SRAM is read from its typical view in ``build/platform/``, which the SDC derates.
+Setup and hold are both timed and judged at ss_100C_1v60 with the max-RC SPEFs and at ff_n40C_1v95 with the min-RC SPEFs, each corner and mode in a session of its own. The mode is passed to ``flow/separator/separator.sdc`` as ``SIGNOFF_MODE``, and ``::clock_tree_built`` is set, so every clock is propagated. The SRAM is read from its typical view in ``build/platform/``, which the SDC derates.
 
 Timing
 ------
 
-The timing report gives the worst slack and TNS for each mode. For each engine it gives the worst path in and the worst path out through its ports, and for core_clk paths at the slow corner the time that the top takes of the period. That figure counts from the mean clock arrival at the engine's registers, to the port for a path in and from the port to the capture for a path out, and it can be read against the 60% of the period that ``flow/engine/engine.sdc`` leaves to the top.
+The timing report gives the worst setup and hold slack and TNS for each mode at each corner. For each engine it gives the worst path in and the worst path out through its ports, and for core_clk paths at the slow corner the time that the top takes of the period. That figure counts from the mean clock arrival at the engine's registers, to the port for a path in and from the port to the capture for a path out, and it can be read against the 60% of the period that ``flow/engine/engine.sdc`` leaves to the top.
 
-The top is also timed on the engine's own views (``engine_ss.lib``, ``engine_ff.lib``) in the same way, which is how sign-off reads it. The report compares the worst slack of both readings, and ``build/flat/ports.txt`` lists the worst slack through every engine port in both. Set ``FLAT_COMPARE=0`` to leave this out.
+The top is also timed on the engine's own views (``engine_ss.lib``, ``engine_ff.lib``) in the same way, which is how sign-off reads it. The report compares the worst slack of both readings (setup at the slow corner, hold at the fast one), and ``build/flat/ports.txt`` lists the worst slack through every engine port in both. Set ``FLAT_COMPARE=0`` to leave this out.
 
 Skew
 ----

@@ -13,6 +13,7 @@ import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 CORNERS = {"slow": "ss_100C_1v60", "fast": "ff_n40C_1v95"}
+CORNER_TAGS = {"slow": "ss", "fast": "ff"}
 MODES = ("func", "shift")
 PERIOD = {"func": 12.5, "shift": 50.0}
 WARNING = re.compile(r"^\s*(Warning|Error)\b")
@@ -195,26 +196,24 @@ def timing_report(args, sessions):
     flat = [session for session in sessions if not session.view]
     views = [session for session in sessions if session.view]
 
-    lines.append("Setup at ss_100C_1v60 with max RC, hold at ff_n40C_1v95 with min RC")
-    lines.append(f"{'Mode':<6} {'Check':<6} {'WNS ns':>8} {'TNS ns':>9}  Worst path")
+    lines.append("Setup and hold at ss_100C_1v60 with max RC and at ff_n40C_1v95 with min RC")
+    lines.append(f"{'Mode':<6} {'Check':<6} {'Corner':<13} {'WNS ns':>8} {'TNS ns':>9}  Worst path")
     judged = {}
     information = []
     for session in flat:
         slacks = {side: (float(wns), float(tns)) for side, wns, tns in session.find("slack")}
         worst = {side: (start, end) for side, slack, start, end in session.find("worst")}
-        if session.side not in slacks:
-            failures.append(f"{session.name} gave no {session.judged} slack")
-            continue
-        wns, tns = slacks[session.side]
-        judged[(session.mode, session.judged)] = wns
-        start, end = worst.get(session.side, ("", ""))
-        lines.append(f"{session.mode:<6} {session.judged:<6} {wns:+8.3f} {tns:9.3f}  {start} -> {end}")
-        if wns < 0:
-            failures.append(f"{session.mode} {session.judged} WNS {wns:+.3f} ns at {CORNERS[session.corner]}")
-        other = "min" if session.side == "max" else "max"
-        if other in slacks:
-            information.append(f"{session.mode} {'hold' if other == 'min' else 'setup'} at {CORNERS[session.corner]}: "
-                               f"WNS {slacks[other][0]:+.3f} ns, TNS {slacks[other][1]:.3f} ns, not judged")
+        corner = CORNERS[session.corner]
+        for side, check in (("max", "setup"), ("min", "hold")):
+            if side not in slacks:
+                failures.append(f"{session.name} gave no {check} slack")
+                continue
+            wns, tns = slacks[side]
+            judged[(session.mode, check, session.corner)] = wns
+            start, end = worst.get(side, ("", ""))
+            lines.append(f"{session.mode:<6} {check:<6} {corner:<13} {wns:+8.3f} {tns:9.3f}  {start} -> {end}")
+            if wns < 0:
+                failures.append(f"{session.mode} {check} WNS {wns:+.3f} ns at {corner}")
         means = ", ".join(f"{group} {float(mean):.3f} ({count})" for clock, group, count, mean
                           in session.find("clock_mean") if clock == "core_clk")
         if means:
@@ -230,8 +229,9 @@ def timing_report(args, sessions):
                     information.append(f"check_setup: {finding}")
     for mode in MODES:
         for check in ("setup", "hold"):
-            if (mode, check) not in judged:
-                failures.append(f"no {mode} {check} figure")
+            for corner in CORNERS:
+                if (mode, check, corner) not in judged:
+                    failures.append(f"no {mode} {check} figure at {CORNERS[corner]}")
     lines.append("")
 
     lines.append("Worst path across each engine boundary (more in each session's boundary.txt)")
@@ -264,8 +264,9 @@ def timing_report(args, sessions):
     lines.extend(f"  {line}" for line in information)
     lines.append("")
     lines.extend(problem_lines(sessions, failures))
-    figures = ", ".join(f"{mode} {check} {judged[(mode, check)]:+.3f} ns" for mode in MODES
-                        for check in ("setup", "hold") if (mode, check) in judged)
+    figures = ", ".join(f"{mode} {check} {CORNER_TAGS[corner]} {judged[(mode, check, corner)]:+.3f} ns"
+                        for mode in MODES for check in ("setup", "hold") for corner in CORNERS
+                        if (mode, check, corner) in judged)
     return lines, failures, figures
 
 
