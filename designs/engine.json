@@ -62,8 +62,7 @@
       "+test=wrong_length",
       "+test=frames",
       "+test=bch",
-      "+test=passes",
-      "+test=phase_wrap"
+      "+test=passes"
     ],
     "instance": "dut.u_engine0"
   },

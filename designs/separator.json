@@ -74,8 +74,7 @@
       "+test=wrong_length",
       "+test=frames",
       "+test=bch",
-      "+test=passes",
-      "+test=phase_wrap"
+      "+test=passes"
     ]
   },
   "spec": "doc/specification.rst",

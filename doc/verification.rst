@@ -6,7 +6,7 @@ The separator is verified at its ports by one self-checking testbench, ``tb/tb_s
 Running the testbench
 ---------------------
 
-``make bench`` builds the testbench with Verilator into ``build/tb/`` and runs each of the thirteen runs, with the log of run ``NAME`` in ``build/tb/NAME.log``. You can repeat one run with::
+``make bench`` builds the testbench with Verilator into ``build/tb/`` and runs each of the twelve runs, with the log of run ``NAME`` in ``build/tb/NAME.log``. You can repeat one run with::
 
     build/tb/obj/Vtb_separator +test=NAME +period_ns=12.5
 
@@ -19,7 +19,7 @@ Clocks and resets
 
 ``core_clk`` runs at ``+period_ns`` (12.5 ns). ``ahb_hclk`` runs at twice that period and starts at a phase that differs in each run, so the two clocks never share edges. In the runs other than ``workload`` its period is also detuned by between -0.13% and +0.15%, so that the phase between the clocks drifts through every value during the run. Inputs change a fifth of a core period after the core edge and 2 ns after the AHB edge. Resets are never asserted on a rising edge of either clock. When ``ahb_hresetn`` falls, the testbench drives an IDLE transfer and zero write data at once, as a bus master that is reset with the slave.
 
-At power-up both resets are asserted. ``ahb_hresetn`` is released 1 ns after an ``ahb_hclk`` edge, after at least 10 cycles, and ``core_rst_n`` between 300 and 388 ns. ``scan_en`` and ``scan_in`` are held low, and so is ``test_mode`` except in one step of ``both_resets``. The outputs are judged from the third core edge on, because a reset that is low from time zero has no falling edge, so the design's asynchronous resets act only at the first clock edge. The runs therefore also pass from a random or all-ones start (Verilator's ``+verilator+rand+reset+2`` and ``+verilator+rand+reset+1``).
+At power-up both resets are asserted. ``ahb_hresetn`` is released 1 ns after an ``ahb_hclk`` edge, after at least 10 cycles, and ``core_rst_n`` between 300 and 381 ns. ``scan_en`` and ``scan_in`` are held low, and so is ``test_mode`` except in one step of ``both_resets``. The outputs are judged from the third core edge on, because a reset that is low from time zero has no falling edge, so the design's asynchronous resets act only at the first clock edge. The runs therefore also pass from a random or all-ones start (Verilator's ``+verilator+rand+reset+2`` and ``+verilator+rand+reset+1``).
 
 Test cases
 ----------
@@ -158,13 +158,14 @@ bch             Separates ``bch_errors``, whose reference flags BCH-1 on burst A
 passes          Separates ``limit6`` (six passes, not converged) and ``early4`` (converged after
                 four). While both run, CONFIG is set to pass_limit 3 for ``limit3``, which must run
                 three passes while the running jobs keep their own copy. CONFIG is then restored
-                for ``r4_late``, which runs past pass 4.
-phase_wrap      Sends ``phase_wrap`` exactly as generated, one word a cycle, with the reset
-                CONFIG and ``res_ready`` high. The segment holds a single burst, whose cacc
-                wraps inside the estimator window. Besides matching the reference, burst A's
-                level must be below 160 and burst B's frame bits 25 to 112 must differ from
-                A's, which catches a phase estimate half a turn off, where A is doubled and B
-                locks onto it.
+                for ``r4_late``, which runs past pass 4. Once these records and the counters are
+                checked, CONFIG must read its reset value and ``phase_wrap`` is sent exactly as
+                generated, header included, one word a cycle with ``res_ready`` high. It holds a
+                single burst, whose cacc wraps inside the estimator window, and must run six
+                passes without converging. Besides matching the reference, burst A's level must
+                be below 160 and burst B's frame bits 25 to 112 must differ from A's, which
+                catches a phase estimate half a turn off, where A is doubled and B locks onto
+                it. The counters are then checked again.
 =============== ===============================================================================
 
 Record order
@@ -205,7 +206,7 @@ Access that may still end OKAY after the     4 cycles    the acknowledge and the
 core reset is asserted                       of          cross through synchronizers of equal
                                              ahb_hclk    length
 Wait states of one AHB transfer              200         catches a hung crossing
-Watchdog                                     1,500 us    longest run is about 450 us
+Watchdog                                     1,500 us    longest run is about 500 us
 ============================================ =========== ======================================
 
 What is not checked

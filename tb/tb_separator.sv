@@ -2041,6 +2041,7 @@ module tb_separator;
     int early4;
     int limit3;
     int late;
+    int wrap;
     set_ready(READY_ALWAYS);
     limit6 = queue_segment("limit6", SEGMENT_WORDS, 1);
     early4 = queue_segment("early4", SEGMENT_WORDS, 1);
@@ -2060,19 +2061,14 @@ module tb_separator;
     end
     wait_records();
     check_counters("after the pass cases");
-  endtask
 
-  task automatic run_phase_wrap();
-    int s;
-    set_ready(READY_ALWAYS);
+    // Send phase_wrap exactly as generated, one word a cycle
     expect_register(ADDR_CONFIG, CONFIG_RESET, "CONFIG");
-
-    // Send the segment exactly as generated, one word a cycle
-    s = queue_segment("phase_wrap", SEGMENT_WORDS, 1);
-    seg_top_a[s] = case_segment[seg_case[s]][1][31:24];
-    seg_top_b[s] = case_segment[seg_case[s]][2][31:24];
-    seg_single_burst[s] = 1;
-    expect_case(s, 6, 0);
+    wrap = queue_segment("phase_wrap", SEGMENT_WORDS, 1);
+    seg_top_a[wrap] = case_segment[seg_case[wrap]][1][31:24];
+    seg_top_b[wrap] = case_segment[seg_case[wrap]][2][31:24];
+    seg_single_burst[wrap] = 1;
+    expect_case(wrap, 6, 0);
     wait_records();
     check_counters("after the phase wrap case");
   endtask
@@ -2135,10 +2131,10 @@ module tb_separator;
   endtask
 
   initial begin : main
-    string runs [13];
+    string runs [12];
     real drift;
     runs = '{"workload", "idle", "registers", "core_reset", "ahb_reset", "both_resets",
-             "backpressure", "full_queue", "wrong_length", "frames", "bch", "passes", "phase_wrap"};
+             "backpressure", "full_queue", "wrong_length", "frames", "bch", "passes"};
 
     // Run settings
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -2237,7 +2233,6 @@ module tb_separator;
       "frames": run_frames();
       "bch": run_bch();
       "passes": run_passes();
-      "phase_wrap": run_phase_wrap();
       default: fail("no such run");
     endcase
 

@@ -12,7 +12,7 @@ SIM_FLAGS := --binary --timing --timescale 1ns/1ps -O3 -Wno-fatal -Wno-lint -Wno
 CELL_SOURCES := $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v
 
 BENCH_RUNS := workload idle registers core_reset ahb_reset both_resets \
-	backpressure full_queue wrong_length frames bch passes phase_wrap
+	backpressure full_queue wrong_length frames bch passes
 
 .PHONY: test bench
 
