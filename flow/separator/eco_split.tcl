@@ -25,7 +25,10 @@ puts "eco: [sta::max_slew_violation_count] pins over the slew limit on $input"
 # nets of a clean build from 0.46 to 0.56 ns up to 0.79 to 0.86 ns at ss: an
 # o21ai_0 whose net grew from 23 to 53 um round the legalized hold buffers, an
 # SRAM address net and a buf_12 leg of 1.4 mm with 29 diodes. A fourth pass
-# follows the antenna repair, whose diodes slow some long nets.
+# follows the antenna repair, whose diodes slow some long nets. An output
+# port is a load like any other: in a build of the corrected estimator,
+# scan_out[12] was 1.9 mm from the last repeater of its route and read
+# 0.80 ns in sign-off at ss.
 set split_threshold 0.6
 proc macro_boxes {} {
   set boxes {}
@@ -93,11 +96,27 @@ proc slow_nets {} {
         set worst [expr {max($worst, $slew)}]
       }
     }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] ne "OUTPUT"} continue
+      set slew [get_property [get_ports [$bterm getName]] slew_max]
+      lappend loads $bterm
+      if {$slew > $::split_threshold} {
+        lappend over $bterm
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
     if {[llength $over]} {
       lappend found [list $net $driver $worst $over $loads $diodes]
     }
   }
   return $found
+}
+# A load's pin for the timer, an output port's own pin for a port
+proc load_pin {term} {
+  if {[string match *dbBTerm* $term]} {
+    return [get_ports [$term getName]]
+  }
+  return [sta_pin $term]
 }
 # The loads over the limit, in one group, or for a clock net whose loads lie
 # more than 400 um apart, in two halves along the longer side, so that each
@@ -165,7 +184,7 @@ proc split_nets {nets} {
       set sta_net [get_nets -of_objects [sta_pin $driver]]
       set name ${name_prefix}_$::split_count($name_prefix)
       insert_buffer -buffer_cell $cell -net $sta_net \
-        -load_pins [lmap iterm $chosen {sta_pin $iterm}] \
+        -load_pins [lmap iterm $chosen {load_pin $iterm}] \
         -location $location -buffer_name $name -net_name ${name}_net
       puts [format "eco: %s at %.3f ns of slew, %s at (%.1f, %.1f) in front of %d of its %d loads, %d diodes off" \
         [$net getName] $worst [regsub {^sky130_fd_sc_hd__} $cell {}] $x $y [llength $chosen] [llength $loads] [llength $diodes]]
