@@ -8,19 +8,22 @@ Views
 
 ``make views`` builds the hand-off views from the routed and extracted top (``build/separator/6_final.odb`` with its SPEF) into ``build/views/``. Each timing view is written by ``write_timing_model`` in an OpenROAD session that loads its own corner alone, from the constraints without their driving cell, with the engines' views of the same corner and the SRAM's typical view. The session sets the output loads to zero and reads the SPEF again before it writes the view, because each output arc carries its load in its own table.
 
-=====================  ==============================================================
-View                   Written from
-=====================  ==============================================================
-``separator.gds``      the routed DEF, with the engines' and the SRAMs' layouts
-``separator.lef``      ``write_abstract_lef`` of the routed database, with an antenna
-                       gate area of 0.06 um2 on each of its 106 inputs
-``separator_ss.lib``   ss_100C_1v60, max RC
-``separator_tt.lib``   tt_025C_1v80, nominal RC
-``separator_ff.lib``   ff_n40C_1v95, min RC
-``separator.v``        the routed netlist with scan, without fill and taps
-``separator_*.spef``   extracted parasitics at the slow, typical and fast corners
-``separator.sdc``      constraints, functional and shift modes (``SIGNOFF_MODE``)
-=====================  ==============================================================
+==========================  ==============================================================
+View                        Written from
+==========================  ==============================================================
+``separator.gds``           the routed DEF, with the engines' and the SRAMs' layouts
+``separator.lef``           ``write_abstract_lef`` of the routed database, with an antenna
+                            gate area of 0.06 um2 on each of its 106 inputs
+``separator_ss.lib``        ss_100C_1v60, max RC
+``separator_tt.lib``        tt_025C_1v80, nominal RC
+``separator_ff.lib``        ff_n40C_1v95, min RC
+``separator.v``             the routed netlist with scan, without fill and taps
+``separator_*.spef``        extracted parasitics at the slow, typical and fast corners
+``separator_func_*.sdc``    constraints of the functional mode at ss, tt and ff
+``separator_shift_*.sdc``   constraints of scan shift at ss, tt and ff
+==========================  ==============================================================
+
+``separator_func_ss.sdc`` holds the functional mode at ss_100C_1v60 and goes with ``separator_slow.spef``, and the other five files follow the same pattern for ``shift``, ``tt`` (typical SPEF) and ``ff`` (fast SPEF). Their port delays are numbers measured on the routed block with the clocks propagated, which are the specification's budgets with the block's mean clock arrival at that corner added at each input and taken off at each output. ``make views`` reads every SDC back on the routed block and fails if the worst setup or hold slack at any port differs from that of the working constraints by more than 0.001 ns, or if any other constraint differs.
 
 The timing views are nominal: they carry no on-chip variation, so your chip-level timing must apply its own derates to their arcs. A cell-delay derate scales the views' output arcs as it scales the block's own paths, but it leaves their setup and hold constraints as written. With the block's 5% derates kept on both sides, the read-back of the clean build of commit 2aba603 (release 1.2) found the views' input constraints optimistic by up to 0.40 ns for setup (``res_ready``) and 0.33 ns for hold (``scan_in[11]``) at ss_100C_1v60, 0.22 and 0.19 ns at tt_025C_1v80, and 0.14 and 0.12 ns at ff_n40C_1v95, so add that much margin at the block's inputs (``READBACK_DERATES=1 make views-readback``; 0.54 ns at ss on the release 1.1 layout, whose clock was 3.8 ns later).
 
@@ -80,7 +83,7 @@ Group                                  Edge     Layer   Budget outside the block
                                        east
 =====================================  =======  ======  ===============================================================
 
-The budgets are the block's constraints (``separator.sdc``) and count from the mean arrival of the clock at the block's registers, so your chip tree must bring the clock to the block's ``core_clk`` pin that much earlier than to the logic that talks to it. The supply pins are the met5 straps at the west and east edges, where the chip's rings run. The block uses met1 to met4 for signals, so you can route over it on met5 only along its own straps.
+The budgets are the block's constraints (``separator_*.sdc``) and count from the mean arrival of the clock at the block's registers, so your chip tree must bring the clock to the block's ``core_clk`` pin that much earlier than to the logic that talks to it. The supply pins are the met5 straps at the west and east edges, where the chip's rings run. The block uses met1 to met4 for signals, so you can route over it on met5 only along its own straps.
 
 Clocks and resets
 -----------------

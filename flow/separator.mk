@@ -213,17 +213,36 @@ final-separator: gds-separator
 
 # Hand-off views
 # Each Liberty view is written in a session with its own corner alone, from
-# the SDC without its driving cell.
+# the SDC without its driving cell. Each hand-off SDC is written in the same
+# way for one mode and corner, with the port budgets turned into numbers, and
+# read back in a session of its own. Its port slacks must match the working
+# SDC's within 0.001 ns, and its other constraints must be the same.
 VIEWS_BUILD := $(BUILD)/views
+SEPARATOR_HANDOFF_SDC := $(foreach mode,func shift,$(foreach view,ss tt ff,$(VIEWS_BUILD)/separator_$(mode)_$(view).sdc))
 SEPARATOR_HANDOFF := $(VIEWS_BUILD)/separator.gds $(VIEWS_BUILD)/separator.lef $(VIEWS_BUILD)/separator_ss.lib \
-  $(VIEWS_BUILD)/separator_tt.lib $(VIEWS_BUILD)/separator_ff.lib $(VIEWS_BUILD)/separator.v $(VIEWS_BUILD)/separator.sdc
+  $(VIEWS_BUILD)/separator_tt.lib $(VIEWS_BUILD)/separator_ff.lib $(VIEWS_BUILD)/separator.v $(SEPARATOR_HANDOFF_SDC)
 
 .PHONY: views
 
 $(SEPARATOR_BUILD)/views.hash: $(SEPARATOR_GDS) FORCE
 	$(call separator_hash,$(SEPARATOR_BUILD)/6_final.odb $(SEPARATOR_GDS) $(wildcard $(SEPARATOR_BUILD)/6_final.*.spef) \
 	  $(ENGINE_BUILD)/engine_ss.lib $(ENGINE_BUILD)/engine_tt.lib $(ENGINE_BUILD)/engine_ff.lib \
-	  flow/separator/separator.sdc flow/separator/views.tcl)
+	  flow/separator/separator.sdc flow/separator/views.tcl flow/handoff/write_sdc.tcl flow/handoff/check_sdc.tcl)
+
+# Run a hand-off SDC script for every mode and corner
+# A failure removes every hand-off SDC, so that make never takes the views for
+# done while one of them is wrong.
+define handoff_sdc_sessions
+	set -o pipefail; for mode in func shift; do for pair in slow:ss typical:tt fast:ff; do \
+	  corner=$${pair%:*}; view=$${pair#*:}; \
+	  SIGNOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_LIBS="$(ENGINE_BUILD)/engine_$$view.lib $(SRAM_LIB)" \
+	  HANDOFF_DB=$(SEPARATOR_BUILD)/6_final.odb HANDOFF_SPEF=$(SEPARATOR_BUILD)/6_final.$$corner.spef \
+	  HANDOFF_SDC=flow/separator/separator.sdc HANDOFF_OUT=$(VIEWS_BUILD)/separator_$${mode}_$$view.sdc \
+	  HANDOFF_RECORD=$(SEPARATOR_BUILD)/reports/sdc_record_$${mode}_$$view.txt \
+	    openroad -exit -no_splash -threads $(THREADS) $(1) 2>&1 | tee $(SEPARATOR_BUILD)/logs/$(2)_$${mode}_$$view.log \
+	      || { rm -f $(SEPARATOR_HANDOFF_SDC); exit 1; }; \
+	done; done
+endef
 
 $(SEPARATOR_HANDOFF) &: $(SEPARATOR_BUILD)/views.hash
 	@mkdir -p $(VIEWS_BUILD) $(SEPARATOR_BUILD)/logs
@@ -237,7 +256,10 @@ $(SEPARATOR_HANDOFF) &: $(SEPARATOR_BUILD)/views.hash
 	cp $(SEPARATOR_GDS) $(VIEWS_BUILD)/separator.gds
 	cp $(SEPARATOR_BUILD)/6_final.v $(VIEWS_BUILD)/separator.v
 	for corner in slow typical fast; do cp $(SEPARATOR_BUILD)/6_final.$$corner.spef $(VIEWS_BUILD)/separator_$$corner.spef; done
-	cp flow/separator/separator.sdc $(VIEWS_BUILD)/separator.sdc
+	@mkdir -p $(SEPARATOR_BUILD)/reports
+	rm -f $(VIEWS_BUILD)/separator.sdc
+	$(call handoff_sdc_sessions,flow/handoff/write_sdc.tcl,handoff_sdc)
+	$(call handoff_sdc_sessions,flow/handoff/check_sdc.tcl,handoff_sdc_check)
 
 views: $(SEPARATOR_HANDOFF)
 
