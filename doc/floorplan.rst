@@ -31,13 +31,13 @@ The outline is frozen by the specification's limits: the die may cover at most 5
 Quantity                                Value
 ======================================  ==========================
 separator cells at synthesis            7,065 cells, 0.0700 mm2
-engine cells at synthesis (each)        15,392 cells, 0.1115 mm2
+engine cells at synthesis (each)        15,724 cells, 0.1134 mm2
 SRAMs                                   8 x 683.1 x 416.54 um, 2.2763 mm2
-whole design                            2.5694 mm2
-core at 45% and 3:2                     2,926.5 x 1,951.0 um
-core on the site and row grid           2,926.98 x 1,952.96 um (6,363 sites, 718 rows)
-die                                     2,947.22 x 1,974.72 um, 5,819,934 um2
-whole-design utilization                44.95%
+whole design                            2.5731 mm2
+core at 45% and 3:2                     2,928.7 x 1,952.4 um
+core on the site and row grid           2,928.82 x 1,952.96 um (6,367 sites, 718 rows)
+die                                     2,949.06 x 1,974.72 um, 5,823,568 um2
+whole-design utilization                44.99%
 ======================================  ==========================
 
 The flow's own figure counts the top's cells and taps, each engine at its full outline and the SRAMs, so it reads higher than the whole-design figure and is not the measure. The die leaves 10.12 um on the sides and 10.88 um at the top and bottom for the pins, so that the core starts on the site and row grid.
@@ -59,7 +59,7 @@ Pins                                     Layer       Place on the macro         
 ``din0``, ``wmask0``, ``addr0[1:0]``     met4        write edge                                    write channel
 =======================================  ==========  ============================================  ===============
 
-Every side edge of a column lies on a line of the 6.9 um global routing grid, so that no gcell is cut by a macro's side. The outer columns stand on the first and last grid line inside the core, 3.68 and 4.60 um from its edges, and the three channels take the rest of the width on whole gcells.
+Every side edge of a column lies on a line of the 6.9 um global routing grid, so that no gcell is cut by a macro's side. The outer columns stand on the first and last grid line inside the core, 3.68 and 6.44 um from its edges, and the three channels take the rest of the width on whole gcells.
 
 ==========================  ================  ==================================================
 Space                       Width             Use
@@ -68,7 +68,7 @@ west margin                 13.80 um          column 0's west pins (3.68 um of c
 between columns 0 and 1     41.40 um          6 gcells
 between columns 1 and 2     103.50 um         15 gcells, with the AHB, clock and reset pins
 between columns 2 and 3     41.40 um          6 gcells
-east margin                 14.72 um          column 3's east pins (4.60 um of core, 10.12 um of die)
+east margin                 16.56 um          column 3's east pins (6.44 um of core, 10.12 um of die)
 south write channel         83.98 um
 north write channel         85.30 um
 central band                950.60 um
@@ -94,9 +94,9 @@ between columns 2 and 3    the side and port 1 pins (18) and the east slots' sha
 east margin                column 3's east pins and write-edge port 1 pins              8       4.5 um      14.72 um
 =========================  ===========================================================  ======  ==========  ===========
 
-The port 1 pins on the east side and the write edge are driven from the band, so each of their nets runs down the channel east of its macro for 320 to 420 um. The middle channel is bound by its pins rather than its tracks: 90 pins on met2 at least two tracks apart need 82.8 um, and 5 um at each end keeps them off the gcells beside the macros' sides, which gives 92.8 um, or 14 gcells. It is built one gcell wider so that the channels stay symmetric about the core's centre, where the engines and the crossbar stand. The write bus can also pass through the west margin, which has 17 tracks to spare, so the first channel is not its only way. The north row has no AHB pins and fewer crossings, and the same widths serve it. The narrowest core is 4 x 683.1 + 41.4 + 96.6 + 27.6 = 2,898.0 um, so the 2,926.98 um core leaves 29.0 um in hand. The router floors each layer's adjustment per gcell edge (8 met2 and 5 or 6 met4 tracks), which gives about 1.90 tracks per um with the straps, 3% under the figure above. None of the spaces is within that of its minimum.
+The port 1 pins on the east side and the write edge are driven from the band, so each of their nets runs down the channel east of its macro for 320 to 420 um. The middle channel is bound by its pins rather than its tracks: 90 pins on met2 at least two tracks apart need 82.8 um, and 5 um at each end keeps them off the gcells beside the macros' sides, which gives 92.8 um, or 14 gcells. It is built one gcell wider so that the channels stay symmetric about the core's centre, where the engines and the crossbar stand. The write bus can also pass through the west margin, which has 17 tracks to spare, so the first channel is not its only way. The north row has no AHB pins and fewer crossings, and the same widths serve it. The narrowest core is 4 x 683.1 + 41.4 + 96.6 + 27.6 = 2,898.0 um, so the 2,928.82 um core leaves 30.8 um in hand. The router floors each layer's adjustment per gcell edge (8 met2 and 5 or 6 met4 tracks), which gives about 1.90 tracks per um with the straps, 3% under the figure above. None of the spaces is within that of its minimum.
 
-The die has 5,066 um2 in hand against the outline goal, less than one more row (8,016 um2), so ``scripts/utilization.py`` checks the die against the goal in the limits and stops the flow if a change of the synthesized area would push it over.
+The die has 1,432 um2 in hand against the outline goal, less than one more row (8,021 um2), so ``scripts/utilization.py`` checks the die against the goal in the limits and stops the flow if a change of the synthesized area would push it over.
 
 The write channels run along the macros' write edges and carry the write bus and clock from slot to slot. Each holds the 6.10 um that the rows stop short of the macro (see below), a register strip of 10 rows (27.2 um) and about 50 um of routing. met1 (0.34 um pitch, 0.6 taken off) and met3 (0.68 um pitch, 0.2 taken off) give 2.35 horizontal tracks per um, so the routing part holds about 118 tracks against the write bus, scan and clock nets (about 58).
 
@@ -284,7 +284,7 @@ antennas, no margin  ``eco_antennas.tcl``  ``eco.odb``             no
 In one session the repair did not repeat from run to run: the incremental global route of the first balance round gave 10 of its 1,328 nets other guides in two runs from the same database, with the same placement and connections, while a fresh session on the database before it repeated exactly (``runs/repeatability.rst``). Each step is therefore a session of its own. The repair stage first moves any cell that still abuts an engine after routing and routes its nets again, and the stages then work as follows.
 
 - Slew and capacitance. The global route stage repairs on its first routes and then routes again from the start, and some nets come out several times longer than their pins need: ``read_data[163]`` ran 2.5 mm for 386 um between its pins. The resizer ignores extracted parasitics at this point (EST-0027), so the nets are estimated from the routes that the incremental route loads, and ``repair_design`` mends the signal nets. Every clock net still over 0.6 ns of slew at ss gets a ``clkbuf_16``, half way along a leg with one load, or in front of the half of its loads that lie farthest from the driver.
-- Split on extracted slew. The layout is extracted, and each net with a load over 0.6 ns of slew at ss gets a buffer half way from its driver to the centre of those loads, outside the macros, in front of the loads nearer to it than to the driver: a ``buf_8`` on a signal net, a ``clkbuf_16`` on a clock net, and one for each half of the loads on a clock net whose loads lie more than 400 um apart. The estimates of the step before use the platform's typical layer resistance, and long routes on met1 and met2 come out about twice as slow once extracted at ss. The net's antenna diodes are left unconnected. A second pass takes the nets still over, and a third pass after the hold repair takes the nets that its new routes slowed (in a clean build an ``o21ai_0`` whose net grew from 23 to 53 um round the legalized hold buffers went from 0.56 to 0.86 ns). Every pass also joins an SRAM read pin to its single load within 50 um again where its net runs through two or more long-wire repeaters, antenna diodes aside, which is how ``dout1[15]`` and ``dout1[26]`` of slot 1's south macro lost their detours.
+- Split on extracted slew. The layout is extracted, and each net with a load over 0.6 ns of slew at ss, an output port among the loads, gets a buffer half way from its driver to the centre of those loads, outside the macros, in front of the loads nearer to it than to the driver: a ``buf_8`` on a signal net, a ``clkbuf_16`` on a clock net, and one for each half of the loads on a clock net whose loads lie more than 400 um apart. The estimates of the step before use the platform's typical layer resistance, and long routes on met1 and met2 come out about twice as slow once extracted at ss. The net's antenna diodes are left unconnected. A second pass takes the nets still over, and a third pass after the hold repair takes the nets that its new routes slowed (in a clean build an ``o21ai_0`` whose net grew from 23 to 53 um round the legalized hold buffers went from 0.56 to 0.86 ns). Every pass also joins an SRAM read pin to its single load within 50 um again where its net runs through two or more long-wire repeaters, antenna diodes aside, which is how ``dout1[15]`` and ``dout1[26]`` of slot 1's south macro lost their detours.
 - The clock balance is not made again on the routed layout. The hold stage reports every leaf's arrival at ss on the extracted layout (``reports/eco_balanced.txt``), and ``make tree-check`` compares each branch above the gates with its placement estimate.
 - Hold. A hold buffer of the global route stage on a path that misses setup comes out when the hold slack through it at ff, less its own delay, keeps the 0.1 ns margin; then hold is repaired in both modes with that margin, which covers what the third split pass and the antenna rounds change after it.
 - Antennas. Every net left over is repaired for up to six rounds, the first two without a ratio margin, so that only the nets that break the rule take diodes, and the last four at 10%. Those rounds also put diodes on nets within the margin, and in a clean build 11 of them took a 1.2 mm SRAM address net from 0.49 to 0.81 ns at ss, so a fourth split pass follows, and then up to three antenna rounds without a margin for the nets that it made. The stage fails if more nets break the rule than after routing, a count that the repair stage writes to ``reports/routed_antennas.txt``. In the clean rebuilds of the release commit one net (``net11361``, into ``ahb_hrdata[27]``) stayed 15% over after three rounds without a margin. In the clean runs of the new tree's commit a262f3d one enable net (``net7315``, 162 um of met1 along the south write strip into the ``GATE`` pin of ``_368_``) stayed at a met1 side-area ratio of 733 against 400 through all six rounds, each of which put one more diode on it that the router did not join to the gate's met1 piece. A gate that still breaks the rule after the rounds now gets a buffer beside it, a ``buf_8`` on a signal net and a ``clkbuf_16`` on a clock net, whose larger input gate takes the long wire (0.7425 against 0.159 um2, a ratio of about 160 for the same wire). Every other cell is held while the buffers are legalized, because with them free the legalizer moved 54 cells and one net routed again broke the rule, and each round of buffers is followed by up to two diode rounds without a margin, three times at most.
@@ -294,16 +294,16 @@ The cells that the repair takes out (delay cells, hold buffers, long-wire repeat
 Results after routing
 ~~~~~~~~~~~~~~~~~~~~~
 
-The figures come from the flow's own reports of the routed and extracted top (``build/separator/reports/final.txt``) and from ``make flat-skew``, with the engines read from their views and the SRAMs from their typical view, so they are estimates. They are those of the clean build of commit 2aba603 (release 1.2, ``runs/clock_tree.rst``), whose sign-off is recorded in ``runs/release.rst``.
+The figures come from the flow's own reports of the routed and extracted top (``build/separator/reports/final.txt``) and from ``make flat-skew``, with the engines read from their views and the SRAMs from their typical view, so they are estimates. They are those of the first build of commit 16cacf5 (release 1.3), whose sign-off is recorded in ``runs/release.rst``.
 
 =========================================  =====================================================
 Figure                                     Value
 =========================================  =====================================================
-setup, ss_100C_1v60                        +0.543 ns (func), +4.323 ns (shift)
-hold, ff_n40C_1v95                         +0.101 ns in both modes
+setup, ss_100C_1v60                        +0.366 ns (func), +5.811 ns (shift)
+hold, ff_n40C_1v95                         +0.076 ns in both modes
 global route overflow, router violations   0 and 0
-core clock at the sinks, both levels       4.05 to 4.68 ns at ss_100C_1v60, 1.44 to 1.69 ns at
-                                           ff_n40C_1v95 (spread 0.626 and 0.245 ns)
-core clock leaves after the routed round   4.25 to 4.75 ns at ss_100C_1v60 on the extracted
+core clock at the sinks, both levels       4.08 to 4.70 ns at ss_100C_1v60, 1.45 to 1.70 ns at
+                                           ff_n40C_1v95 (spread 0.618 and 0.247 ns)
+core clock leaves after the routed round   4.28 to 4.80 ns at ss_100C_1v60 on the extracted
                                            layout, before the hold and antenna stages
 =========================================  =====================================================

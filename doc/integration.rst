@@ -25,7 +25,7 @@ View                        Written from
 
 ``separator_func_ss.sdc`` holds the functional mode at ss_100C_1v60 and goes with ``separator_slow.spef``, and the other five files follow the same pattern for ``shift``, ``tt`` (typical SPEF) and ``ff`` (fast SPEF). Their port delays are numbers measured on the routed block with the clocks propagated, which are the specification's budgets with the block's mean clock arrival at that corner added at each input and taken off at each output. ``make views`` reads every SDC back on the routed block and fails if the worst setup or hold slack at any port differs from that of the working constraints by more than 0.001 ns, or if any other constraint differs.
 
-The timing views are nominal: they carry no on-chip variation, so your chip-level timing must apply its own derates to their arcs. A cell-delay derate scales the views' output arcs as it scales the block's own paths, but it leaves their setup and hold constraints as written. With the block's 5% derates kept on both sides, the read-back of the clean build of commit 2aba603 (release 1.2) found the views' input constraints optimistic by up to 0.40 ns for setup (``res_ready``) and 0.33 ns for hold (``scan_in[11]``) at ss_100C_1v60, 0.22 and 0.19 ns at tt_025C_1v80, and 0.14 and 0.12 ns at ff_n40C_1v95, so add that much margin at the block's inputs (``READBACK_DERATES=1 make views-readback``; 0.54 ns at ss on the release 1.1 layout, whose clock was 3.8 ns later).
+The timing views are nominal: they carry no on-chip variation, so your chip-level timing must apply its own derates to their arcs. A cell-delay derate scales the views' output arcs as it scales the block's own paths, but it leaves their setup and hold constraints as written. With the block's 5% derates kept on both sides, the read-back of the first build of commit 16cacf5 (release 1.3) found the views' input constraints optimistic by up to 0.41 ns for setup (``res_ready``) and 0.31 ns for hold (``scan_in[10]``) at ss_100C_1v60, 0.22 and 0.18 ns at tt_025C_1v80, and 0.13 and 0.12 ns at ff_n40C_1v95, so add that much margin at the block's inputs (``READBACK_DERATES=1 make views-readback``; 0.54 ns at ss on the release 1.1 layout, whose clock was 3.8 ns later).
 
 View read-back
 ~~~~~~~~~~~~~~
@@ -67,7 +67,7 @@ The input delays count from the mean clock arrival at the block's registers, as 
 Pins and edges
 --------------
 
-Signal pins are on met3 on the west and east edges and on met2 on the south edge. The die is 2,947.22 x 1,974.72 um.
+Signal pins are on met3 on the west and east edges and on met2 on the south edge. The die is 2,949.06 x 1,974.72 um.
 
 =====================================  =======  ======  ===============================================================
 Group                                  Edge     Layer   Budget outside the block
@@ -93,15 +93,15 @@ Clocks and resets
 ==================  ==========================  ==========================
 Sinks               ss_100C_1v60                ff_n40C_1v95
 ==================  ==========================  ==========================
-top registers       4.05 to 4.46 ns             1.44 to 1.63 ns
-engine registers    4.25 to 4.68 ns             1.52 to 1.69 ns
-SRAM clock pins     4.21 to 4.38 ns             1.52 to 1.58 ns
-``ahb_hclk`` sinks  3.00 to 3.19 ns             1.06 to 1.20 ns
+top registers       4.08 to 4.44 ns             1.45 to 1.64 ns
+engine registers    4.32 to 4.70 ns             1.55 to 1.70 ns
+SRAM clock pins     4.20 to 4.39 ns             1.52 to 1.58 ns
+``ahb_hclk`` sinks  3.81 to 4.12 ns             1.34 to 1.48 ns
 ==================  ==========================  ==========================
 
-These are the figures of the clean build of commit 2aba603 (release 1.2), whose core clock tree replaced release 1.1's (7.79 to 8.19 ns at ss). Your chip tree must allow for the block's latency: the ``core_clk`` pin sees the clock about 4.4 ns at ss_100C_1v60 and 1.6 ns at ff_n40C_1v95 before the block's registers do.
+These are the figures of the first build of commit 16cacf5 (release 1.3). Release 1.1's core clock tree reached its sinks at 7.79 to 8.19 ns at ss. Your chip tree must allow for the block's latency: the ``core_clk`` pin sees the clock about 4.4 ns at ss_100C_1v60 and 1.6 ns at ff_n40C_1v95 before the block's registers do.
 
-The mean arrival of ``core_clk`` at the registers that face the ports, which the port budgets count from, is 4.27 ns at ss_100C_1v60, 2.35 ns at tt_025C_1v80 and 1.54 ns at ff_n40C_1v95, and that of ``ahb_hclk`` 3.08, 1.68 and 1.11 ns (sign-off's clock figures of the same build).
+The port budgets count from the mean arrival of each clock at the block's registers. The hand-off SDC takes it at the register nearest that mean, midway between its early and late arrival: 4.29 ns at ss_100C_1v60, 2.36 ns at tt_025C_1v80 and 1.56 ns at ff_n40C_1v95 for ``core_clk``, and 3.95, 2.14 and 1.40 ns for ``ahb_hclk`` (``make views``, same build).
 
 ``core_rst_n`` can be asserted at any time and must stay low for at least 200 ns. ``ahb_hresetn`` is the AHB system reset, which your bus must release on an ``ahb_hclk`` edge, and it must stay low for at least 8 cycles of ``ahb_hclk``. Hold ``scan_en`` and ``test_mode`` low in functional mode. ``test_mode`` holds both resets released inside the block.
 
@@ -113,7 +113,7 @@ The block has 13 chains, each on one clock. Chains 0 to 3 run through ``u_engine
 Power
 -----
 
-On the workload run of the top testbench, replayed into the final netlists at tt_025C_1v80 with typical parasitics (``make power-ratio``, clean build of commit 2aba603), the standard cells draw 49.64 mW at full load (both engines iterating while capture streams) and 3.68 mW idle (no segment held), 7.42% of full load. Half of the idle figure is the core clock tree above its gates, which keeps running while every gate is closed (``make power-breakdown``). The eight SRAMs draw 6.77 mW and 0.14 mW beside them, from the typical view, which charges each clock transition the same energy whatever the access. Sign-off's own power figure for the whole workload run is 90.38 mW, which counts each engine at the 16.57 mW of its own run.
+On the workload run of the top testbench, replayed into the final netlists at tt_025C_1v80 with typical parasitics (``make power-ratio``, first build of commit 16cacf5), the standard cells draw 50.08 mW at full load (both engines iterating while capture streams) and 3.79 mW idle (no segment held), 7.57% of full load. Half of the idle figure is the core clock tree above its gates, which keeps running while every gate is closed (``make power-breakdown``). The eight SRAMs draw 6.77 mW and 0.14 mW beside them, from the typical view, which charges each clock transition the same energy whatever the access. Sign-off's own power figure for the whole workload run is 90.46 mW, which counts each engine at the 16.58 mW of its own run.
 
 Payload processor
 -----------------

@@ -281,7 +281,7 @@ Level  Buffers                                 Place                            
 
 Before the tree is built, every enable gate that stands more than 150 um from the centre of its loads moves to that centre, clear of the engines. The placer leaves some gates up to 600 um from their registers or squeezed against an engine's side, and their nets then ran up to three times their length round the engine once routed. The engine gates, the datapath gates and the SRAM port gates stay where they are. A gate or leaf buffer within 150 um of its quadrant's read edge or write strip then hangs on that line's stretch driver, and every other one is a band sink. The band drivers hang one level higher than the stretch drivers, because most band gates lie further from their registers, and each takes sinks on one side of the engines only, so that its net never runs round an engine. The registers that no gate stops are grouped by quadrant and line into leaves of at most 16 clock pins within 150 um, each behind a ``clkbuf_4`` or ``clkbuf_8`` at its centre, and that buffer is the sink.
 
-No gate stays near the root for its enable's timing, since an earlier gate clock leaves its enable less time, not more. The datapath and engine gates hang on level 3 for their registers' depth, and capture's datapath gate, clocked 1.44 ns after the pin at ss_100C_1v60, has the tightest enable of the 76 gates: from ``smp_valid``, whose input delay is referred to the port registers at about 4.65 ns, through an input buffer, two repeaters and six gates to its ``GATE`` pin, with +0.376 ns in the flow's own timing of the release 1.2 layout (extracted, without the derate). The engine gates and the datapath gates hang on level 3. Each engine's own tree reaches its registers 1.49 to 1.87 ns after its pin at ss_100C_1v60, and each engine gate stands within 200 um of its engine's clock pin. The formatter's datapath gate feeds 14 enable gates, so its registers lie two gates deep, and capture's datapath gate drives registers at the west edge 1.6 mm from it. A datapath hub stands below its gate on the engines' south edge, so that the wire from the root runs down the gap between the engines and along their edge instead of round an engine.
+No gate stays near the root for its enable's timing, since an earlier gate clock leaves its enable less time, not more. The datapath and engine gates hang on level 3 for their registers' depth, and capture's datapath gate, clocked 1.44 ns after the pin at ss_100C_1v60, has the tightest enable of the 76 gates: from ``smp_valid``, whose input delay is referred to the port registers at about 4.65 ns, through an input buffer, two repeaters and six gates to its ``GATE`` pin, with +0.376 ns in the flow's own timing of the release 1.2 layout (extracted, without the derate). The engine gates and the datapath gates hang on level 3. Each engine's own tree reaches its registers 1.57 to 1.90 ns after its pin at ss_100C_1v60, and each engine gate stands within 200 um of its engine's clock pin. The formatter's datapath gate feeds 14 enable gates, so its registers lie two gates deep, and capture's datapath gate drives registers at the west edge 1.6 mm from it. A datapath hub stands below its gate on the engines' south edge, so that the wire from the root runs down the gap between the engines and along their edge instead of round an engine.
 
 Below each gate, its loads are split into leaves of at most 16 clock pins within 150 um, each behind a clock buffer, and a gate whose loads spread over more than 450 um drives them through a ``clkbuf_16`` beside it.
 
@@ -299,7 +299,7 @@ quadrant driver, up to 1,230 um               0.23 to 0.29 pF     0.58 ns       
 stretch driver, about 730 um                  0.19 pF             0.53 ns       2.72 ns (gate)
 gate ``sdlclkp_4``, leaf buffers              0.05 to 0.08 pF     0.58 ns       3.30 ns
 leaf buffer ``clkbuf_8``, 16 clock pins       0.07 pF             0.43 ns       3.73 ns (sinks)
-engine: hub, gate, own tree (1.49 to 1.87)                                      3.30 to 3.70 ns
+engine: hub, gate, own tree (1.57 to 1.90)                                      3.38 to 3.73 ns
 ============================================  ==================  ============  ================
 
 The stretch gates' registers at about 3.7 ns are the latest branch of the budget. A band or datapath gate that drives its loads through its own ``clkbuf_16`` reaches them about 0.5 ns later, which its one level higher takes back. With the 5% derate, the padding's overshoot and the wires' own delay, the insertion target is at most 5.5 ns at ss_100C_1v60, measured by ``make flat-skew``.

@@ -346,11 +346,11 @@ The run also checks that the SRAM macros and their read registers take their act
 =============  ==========  =============  ==========  ===============  ==============
 Window         Sequential  Combinational  Clock       Standard cells   SRAMs (apart)
 =============  ==========  =============  ==========  ===============  ==============
-full load      17.75 mW    13.45 mW       18.38 mW    49.58 mW         6.77 mW
-idle           0.43 mW     0.30 mW        2.96 mW     3.69 mW          0.14 mW
+full load      17.83 mW    13.61 mW       18.64 mW    50.08 mW         6.77 mW
+idle           0.43 mW     0.35 mW        3.02 mW     3.79 mW          0.14 mW
 =============  ==========  =============  ==========  ===============  ==============
 
-On the final netlists with their typical parasitics, idle is 7.42% of full load (3.68 against 49.64 mW), and 6.78% with the SRAMs counted (clean build of commit 2aba603, ``runs/clock_tree.rst``; release 1.1 gave 6.68 against 53.35 mW). All 104 clock gates are closed in the idle window. ``make power-breakdown`` splits the idle window by part of each clock's network: half of it is the core clock tree above the gates, and the registers that no gate stops draw 0.39 mW with their own leaf buffers and delay cells a further 0.76 mW. Every pin takes its activity from the dump or from the clock that reaches it, all 984 SRAM pins do, and so do the D pins of all 256 read registers. On the netlists before the repair stage took out read detours, the run failed on this count: ``dout1[15]`` of slot 1's south macro reached its register through a chain of eight repeaters, where the check expects at most one buffer (255 of 256 found), and before that ``dout1[26]`` of the same macro did too (254). A build of the new tree failed on it again (255), because an antenna diode on ``dout1[26]``'s net hid its two repeaters from the detour search. The windows are whole nanoseconds, and registers without a reset are unknown in the dump until first loaded, which OpenSTA counts as half a transition.
+On the final netlists with their typical parasitics, idle is 7.57% of full load (3.79 against 50.08 mW), and 6.92% with the SRAMs counted (first build of commit 16cacf5, ``runs/release.rst``; release 1.1 gave 6.68 against 53.35 mW). All 106 clock gates are closed in the idle window. ``make power-breakdown`` splits the idle window by part of each clock's network: half of it is the core clock tree above the gates, and the registers that no gate stops draw 0.39 mW with their own leaf buffers and delay cells a further 0.80 mW. Every pin takes its activity from the dump or from the clock that reaches it, all 984 SRAM pins do, and so do the D pins of all 256 read registers. On the netlists before the repair stage took out read detours, the run failed on this count: ``dout1[15]`` of slot 1's south macro reached its register through a chain of eight repeaters, where the check expects at most one buffer (255 of 256 found), and before that ``dout1[26]`` of the same macro did too (254). A build of the new tree failed on it again (255), because an antenna diode on ``dout1[26]``'s net hid its two repeaters from the detour search. The windows are whole nanoseconds, and registers without a reset are unknown in the dump until first loaded, which OpenSTA counts as half a transition.
 
 OpenSTA's ``read_vcd`` misreads two kinds of value line. It takes an identifier code that begins with ``#`` on a vector or real value line for a timestamp and stops (``Error: stoll``), and it skips a real's value and reads its code as a token of its own, so a code that begins with ``b`` swallows the next token and one that begins with ``0``, ``1``, ``x``, ``z`` or ``u`` writes that value onto another variable. Icarus hands out the codes in order, so which variables get such codes changes with the netlists. ``flow/power/vcd_rewrite.sh`` therefore drops the SRAM model's real variables, which map to no pin, renames every code that begins with ``#``, escapes the scope names and stops on any line it does not recognise, and ``flow/power/vcd_audit.sh`` checks the result again before OpenSTA reads it. ``make power-vcd-check`` shows the fault and the cure on a generated case (``tests/cases/power_vcd_case.*``): ``read_vcd`` stops on the raw case, reads it with wrong activities once the ``#`` real is removed, and annotates all 20 pins with their expected activities once the case is rewritten. CI runs it.
 

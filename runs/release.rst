@@ -331,3 +331,50 @@ second build, ``signoff run signoff/separator.toml -j 4``           SIGNOFF PASS
 Each run had its own ``--out``. On the first build after its ``make signoff``, ``make sram-margin`` gave +0.104 ns (``addr0``), +0.120 ns (``din0``), +0.195 ns (``csb0``), +0.368 ns (``addr1``) and +0.499 ns (``csb1``) at ff_n40C_1v95 beyond the 0.092 ns window, and ``READBACK_DERATES=1 make views-readback`` failed as it must, with the views' input constraints optimistic by up to 0.401 ns (setup, ``res_ready``) and 0.330 ns (hold, ``scan_in[11]``) at ss.
 
 Release 1.2 is commit c2d5bc6: the build of 2aba603, which is the same for every input, with the figures that its sign-off is held to. The tree check's miss stays open (``clock_tree.rst``).
+
+Release 1.3, commit 16cacf5 with its record in e94914c
+------------------------------------------------------
+
+The corrected phase estimate (``phase_estimate.rst``) with output ports split on extracted slew. The first build is the fresh-clone build of 02f7097 taken on by ``make signoff`` in a clone of 16cacf5: the hashes kept the engine and the top's stages up to the routed database, and the split passes, balance, hold, antenna and finish stages ran again. It took 1 h 31 min (1:31:18, peak 6.4 GB), with the separator's repair stages at 244 s, 120 s, 293 s, 171 s, 145 s, 431 s, 111 s and 121 s and the finish at 63 s. The first split pass took 38 nets, among them the one into ``scan_out[12]`` (0.709 ns).
+
+==========================  ==========================================================================
+Step                        Result in the first build of 16cacf5
+==========================  ==========================================================================
+``signoff-engine``          SIGNOFF FAIL, 27 passed; failed: ``record`` (release 1.2's figures)
+``signoff-separator``       SIGNOFF FAIL, 30 passed; failed: ``levels`` (the engine's verdict above);
+                            not applicable: frozen, rebuilt, faults
+``check-macros-final``      PASS
+``scan-shift``              PASS: 13 chains, 6,632 flip-flops, 144,686 ``scan_out`` bits and 139,272
+                            flip-flop states compared, 0 wrong
+``four-state``              PASS in all three power-up orders
+``power-ratio``             PASS: 7.57% (3.79 against 50.08 mW), 984 of 984 SRAM pins and 256 of 256
+                            read registers from the dump
+``power-breakdown``         done: the parts add up to 3.7915 mW
+``flat-timing``             PASS: func setup +0.214 ns at ss and +4.045 ns at ff, hold +0.392 ns at
+                            ss and +0.076 ns at ff; shift setup +5.811 and +10.317 ns, hold as func
+``flat-skew``               PASS: 0.618 ns at ss (insertion 4.695 ns), 0.247 ns at ff (1.696 ns)
+``tree-check``              FAIL: 3 of 41 branches more than 10% off their estimate
+                            (``clock_tree_read_north_west`` +13.3%, ``clock_tree_hub_north_west``
+                            +10.4%, ``clock_tree_read_north_east`` +10.2%)
+``views``                   written; all six hand-off SDC files read back within 0.0001 ns of the
+                            working constraints at 186 ports
+``views-readback-engine``   PASS: every compared port within 0.002 ns at all three corners
+``views-readback``          PASS: every compared port within 1% or 0.01 ns (largest 0.008 ns,
+                            ``scan_out[12]`` at ss); ``core_rst_n``, ``scan_en`` and ``test_mode`` not
+                            compared
+==========================  ==========================================================================
+
+The top's sign-off figures: setup +0.370 ns at ss_100C_1v60 (shift +5.811 ns), hold +0.076 ns at ff_n40C_1v95 and +0.392 ns at ss, the worst clock pin at 122 ps of slew at tt_025C_1v80, no pin over the slew, capacitance or fanout limits, no antenna net, no DRC violation, the port registers within 0.188 ns of their mean at ss, a drop of 0.26%, 17,406 cells in 167,941 um2. ``signoff run --record`` on this build (engine SIGNOFF PASS, 27 passed; separator SIGNOFF PASS, 30 passed, the record check aside) wrote ``runs/signoff.csv``, which was committed on its own (e94914c) and changes no input of the build. With it the first build was judged again:
+
+==================================================================  ===========================================================
+Run                                                                 Verdict
+==================================================================  ===========================================================
+first build, ``signoff run signoff/engine.toml --release -j 4``     SIGNOFF PASS, 28 passed; not applicable: frozen, macros,
+                                                                    rebuilt, levels, goals, faults
+first build, ``signoff run signoff/separator.toml --release -j 6``  SIGNOFF PASS, 31 passed, the record check among them;
+                                                                    not applicable: frozen, rebuilt, faults
+==================================================================  ===========================================================
+
+The engine's run wrote to its default ``--out``, which the top's ``levels`` check reads, and the top's to one of its own. On the first build after its ``make signoff``, ``make sram-margin`` gave +0.149 ns (``addr0``), +0.089 ns (``din0``), +0.203 ns (``csb0``), +0.284 ns (``addr1``) and +0.479 ns (``csb1``) at ff_n40C_1v95 beyond the 0.092 ns window, and ``READBACK_DERATES=1 make views-readback`` failed as it must, with the views' input constraints optimistic by up to 0.407 ns (setup, ``res_ready``) and 0.310 ns (hold, ``scan_in[10]``) at ss.
+
+Release 1.3 is the build of 16cacf5, with the figures that its sign-off is held to in e94914c. The tree check's miss stays open in ``signoff/pending``.

@@ -40,6 +40,8 @@ tree, one routed round    separator  final            +0.525     0       +0.087 
 clean runs of e8ad967     both       sign-off         +0.277     0       +0.070    0          0      168,011     ``release.rst``
 clean runs of a262f3d     both       repair           \-         \-      \-        0          \-     \-          ``release.rst``
 release 1.2, 2aba603      both       sign-off         +0.541     0       +0.101    0          0      168,573     ``release.rst``
+phase estimate, 02f7097   both       sign-off         +0.360     0       +0.088    0          \-     \-          ``phase_estimate.rst``
+release 1.3, 16cacf5      both       sign-off         +0.370     0       +0.076    0          0      167,941     ``release.rst``
 ========================  =========  ===============  =========  ======  ========  =========  =====  ==========  ===========================
 
 The model's own evaluation runs are in ``model_sync_search.rst``.
