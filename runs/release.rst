@@ -377,4 +377,26 @@ first build, ``signoff run signoff/separator.toml --release -j 6``  SIGNOFF PASS
 
 The engine's run wrote to its default ``--out``, which the top's ``levels`` check reads, and the top's to one of its own. On the first build after its ``make signoff``, ``make sram-margin`` gave +0.149 ns (``addr0``), +0.089 ns (``din0``), +0.203 ns (``csb0``), +0.284 ns (``addr1``) and +0.479 ns (``csb1``) at ff_n40C_1v95 beyond the 0.092 ns window, and ``READBACK_DERATES=1 make views-readback`` failed as it must, with the views' input constraints optimistic by up to 0.407 ns (setup, ``res_ready``) and 0.310 ns (hold, ``scan_in[10]``) at ss.
 
+``make signoff`` also ran from start to end in a fresh clone of aba9fe7, with ``build/`` an empty link and an empty ``HOME``, brought to 16cacf5 while its engine stages ran (that commit changed only ``make views`` and documents). It took 2 h 19 min (2:18:47, peak 6.3 GB) beside the first build's own runs. Its steps gave the same results as the first build's, and its sign-off failed only where the first build's did before the record: ``record`` in the engine and ``levels`` at the top. ``scripts/compare_builds.py`` on the two build folders gave (excerpt):
+
+.. code-block:: text
+
+   engine/6_final.gds                   same      40bc51c48e2d4ce7
+   engine/6_final.slow.spef             DIFFERENT 03373610f0f3fbd7 ca444f07e670e334
+   engine/engine_ss.lib                 same      8c24d0f8854b6f80
+   separator/routed.odb                 same      ce3fdc4636925060
+   separator/eco_split_1.odb            same      9fe852e0fbaaad7d
+   separator/eco.odb                    same      b8ad06fd714c8be6
+   separator/6_final.gds                same      30dc2fb9758da69a
+   separator/6_final.slow.spef          same      0b0b86e5cd991eda
+   views/separator_ss.lib               same      7262c8b1b1189d4c
+   views/separator_func_ss.sdc          same      e14db73d5530576f
+   engine verdict DIFFERENT: PASS / FAIL
+   engine figures: 92 of 92 the same (run times left out: rtl_simulation_s)
+   separator verdict same: FAIL / FAIL
+   separator figures: 100 of 100 the same (run times left out: rtl_simulation_s)
+   BUILDS DIFFER (4 items)
+
+The engine's three SPEF files differ only in their ``*DATE`` line, which follows the commit's time (02f7097 for the first build's engine, aba9fe7 here). The engine verdicts differ because the first build's is the ``--release`` run above.
+
 Release 1.3 is the build of 16cacf5, with the figures that its sign-off is held to in e94914c. The tree check's miss stays open in ``signoff/pending``.

@@ -20,7 +20,7 @@ RESULTS = [
     "separator/6_final.gds", "separator/6_final.v", "separator/6_final.def",
     "separator/6_final.slow.spef", "separator/6_final.fast.spef", "separator/6_final.typical.spef",
     "views/separator_ss.lib", "views/separator_tt.lib", "views/separator_ff.lib", "views/separator.lef",
-]
+] + [f"views/separator_{mode}_{corner}.sdc" for mode in ("func", "shift") for corner in ("ss", "tt", "ff")]
 
 # Run times are the only figures that may differ
 VARYING = {"rtl_simulation_s"}
