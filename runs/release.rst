@@ -399,4 +399,6 @@ The engine's run wrote to its default ``--out``, which the top's ``levels`` chec
 
 The engine's three SPEF files differ only in their ``*DATE`` line, which follows the commit's time (02f7097 for the first build's engine, aba9fe7 here). The engine verdicts differ because the first build's is the ``--release`` run above.
 
+Judged with the record of e94914c, the second build gave SIGNOFF PASS at both levels: ``signoff run signoff/engine.toml --release -j 6`` 28 passed, and ``signoff run signoff/separator.toml --release -j 8`` 31 passed, the record check among them.
+
 Release 1.3 is the build of 16cacf5, with the figures that its sign-off is held to in e94914c. The tree check's miss stays open in ``signoff/pending``.

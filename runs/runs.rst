@@ -42,6 +42,7 @@ clean runs of a262f3d     both       repair           \-         \-      \-     
 release 1.2, 2aba603      both       sign-off         +0.541     0       +0.101    0          0      168,573     ``release.rst``
 phase estimate, 02f7097   both       sign-off         +0.360     0       +0.088    0          \-     \-          ``phase_estimate.rst``
 release 1.3, 16cacf5      both       sign-off         +0.370     0       +0.076    0          0      167,941     ``release.rst``
+clean run of 16cacf5      both       sign-off         +0.370     0       +0.076    0          0      167,941     ``release.rst``
 ========================  =========  ===============  =========  ======  ========  =========  =====  ==========  ===========================
 
 The model's own evaluation runs are in ``model_sync_search.rst``.

@@ -4,7 +4,7 @@ The burst separator is a block of the receiver of a small-satellite 406 MHz sear
 
 ![Separator after routing](runs/separator_layout.png)
 
-**Sign-off state.** Release 1.3 is the build of commit `16cacf5` with its sign-off record. It corrects the phase estimate, which averaged a wrapped phase (the specification's Estimates section, `runs/phase_estimate.rst`), so the engine was hardened again and the top laid out again. The first build took on a fresh-clone build of the corrected RTL and ran again the stages that the last flow change touched, and a second `make signoff` ran in a fresh clone from start to end (`runs/release.rst`). With the record made from the first build, `signoff run --release` gave SIGNOFF PASS at both levels. Every other step passed but one: `make tree-check`, the project's own comparison of the tree's placement estimate with extraction, found 3 of 41 branches more than 10% off (+13.3% at worst), and that miss stays open in `signoff/pending` and below. Releases 1.1 and 1.2 are kept in `runs/release.rst`. Every timing figure of the top rests on the SRAM's typical-only view.
+**Sign-off state.** Release 1.3 is the build of commit `16cacf5` with its sign-off record. It corrects the phase estimate, which averaged a wrapped phase (the specification's Estimates section, `runs/phase_estimate.rst`), so the engine was hardened again and the top laid out again. The first build took on a fresh-clone build of the corrected RTL and ran again the stages that the last flow change touched, and a second `make signoff` ran in a fresh clone from start to end and gave the same layout, views and figures (`runs/release.rst`). With the record made from the first build, `signoff run --release` gave SIGNOFF PASS at both levels on both builds. Every other step passed but one: `make tree-check`, the project's own comparison of the tree's placement estimate with extraction, found 3 of 41 branches more than 10% off (+13.3% at worst), and that miss stays open in `signoff/pending` and below. Releases 1.1 and 1.2 are kept in `runs/release.rst`. Every timing figure of the top rests on the SRAM's typical-only view.
 
 ## Targets and results
 
