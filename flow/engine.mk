@@ -189,4 +189,20 @@ $(ENGINE_BUILD)/engine.png: $(ENGINE_GDS) flow/engine/picture.py
 
 picture-engine: $(ENGINE_BUILD)/engine.png
 
+# Wire on the engine's pins that the abstract cannot state
+# The second target runs the check on an output routed up through met4 and
+# back, which it must fail.
+PORT_ANTENNA_LEFS := --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+.PHONY: port-antennas port-antennas-bad
+
+port-antennas: $(ENGINE_BUILD)/6_final.odb
+	@mkdir -p $(ENGINE_BUILD)/reports
+	$(PYTHON) scripts/port_antennas.py $(ENGINE_BUILD)/6_final.def $(ENGINE_BUILD)/reports/port_antennas.txt $(PORT_ANTENNA_LEFS)
+
+port-antennas-bad:
+	@mkdir -p $(BUILD)/ci
+	@if $(PYTHON) scripts/port_antennas.py tests/cases/port_antennas_bad.def $(BUILD)/ci/port_antennas_bad.txt $(PORT_ANTENNA_LEFS); then \
+	  echo "port-antennas-bad: FAIL, the check passed an output routed through met4"; exit 1; fi
+	@echo "port-antennas-bad: PASS, the check failed on the output routed through met4"
+
 final-engine: gds-engine views-engine
