@@ -156,18 +156,18 @@ The rebuilt flip-flops keep their names, and ``build/engine/scan_chains.txt`` li
 Placement
 ---------
 
-Global placement first removes the synthesis buffers and puts a ``buf_4`` on every port that switches, then places for timing and routability at a target density of 0.65, and ends with ``repair_design``. Detailed placement legalizes with one free site on each side of every tie cell, mirrors cells to shorten wires and checks the result.
+Global placement first removes the synthesis buffers and puts a ``buf_4`` on every port that switches, then places for timing and routability at a target density of 0.65, and ends with ``repair_design``. Each port buffer is placed at its pin and held there while the rest is placed, so that the wire on every pin stays short and the buffer joins it from below (see the port wire check under Views for the top). The clock port is left to the tree, and ``scan_en``, which ``buffer_ports`` leaves without a buffer, to the clock tree stage. Detailed placement legalizes with one free site on each side of every tie cell, mirrors cells to shorten wires and checks the result.
 
 The timing below is setup at ss_100C_1v60 with the 5% derates, ideal clocks and wire parasitics estimated from placement. The goal at this point is a worst slack of -0.625 ns or better.
 
 ======================  ==============  ==========  ==================================
 Stage                   Worst slack     TNS         Worst between registers
 ======================  ==============  ==========  ==================================
-global placement        +2.54 ns        0           +2.67 ns
-detailed placement      +2.43 ns        0           +2.43 ns
+global placement        +2.68 ns        0           +3.29 ns
+detailed placement      +2.64 ns        0           +3.21 ns
 ======================  ==============  ==========  ==================================
 
-The worst register path starts at ``u_tracker/u_symbol_sync/sample_valid``, which is decoded with the window into ``window`` in ``u_estimator``. That signal selects ``correction_upper`` and then runs through the three-input add of the upper half of the window sum into ``u_estimator/correction_high[15]``, 9.2 ns in all. ``integrator_high`` has the same structure and follows close behind. Compute ``window`` a cycle ahead and register it in the estimator if this path ever limits. The worst path from a port is the recovery check from ``rst_n`` through its buffer tree (+2.51 ns after detailed placement), and the worst output is a ``scan_out`` pin at +3.2 ns.
+The worst register path starts at ``u_tracker/u_symbol_sync/sample_valid``, which is decoded with the window into ``window`` in ``u_estimator``. That signal selects the upper half of the window sum and then runs through its three-input add into ``u_estimator/integrator_high[15]``, 8.4 ns in all. ``correction_high`` has the same structure and follows close behind. Compute ``window`` a cycle ahead and register it in the estimator if this path ever limits. The worst path from a port is the recovery check from ``rst_n`` through its buffer tree (+2.64 ns after detailed placement), and the worst output is ``scan_out[1]`` at +2.67 ns, whose long wire now lies between a repair buffer and the port buffer at the pin.
 
 Checks in CI
 ------------
@@ -281,6 +281,12 @@ Views for the top
 The case analysis on ``scan_en`` and ``test_mode`` is lifted in these sessions, so the views keep the shift arcs that the top's own modes need. The Liberty files have setup and hold on 115 inputs (the recovery and removal of ``rst_n`` become setup and hold) and a clock-to-output arc on all 50 outputs.
 
 ``write_abstract_lef -bloat_occupied_layers`` writes the abstract, and ``flow/engine/abstract.py`` makes ``engine.lef`` from it. It gives every input pin ``ANTENNAGATEAREA 0.06``, because the abstract carries no antenna data and the top's repair would not see the nets into the engine. It also opens the met4 obstruction over the 21 supply straps, with 0.3 um of spacing, so that the top's vias onto the straps do not lie in an obstruction. It fails when a pin lies above met4 or a supply pin has no strap over the full height.
+
+The abstract states a gate area on each input and nothing of the wire behind a pin, so the top's antenna check counts only the top's own wire on a net into or out of the engine. That is safe while the wire on each pin is joined to the pin's own cell through the pin's layer and the layers below it, at every layer from the pin's up. A wire that the cell reaches only through a higher metal is not connected to it while its own layer is made. OpenROAD reads no partial metal area from a macro pin (a test block whose output carried ``ANTENNAPARTIALMETALSIDEAREA 300 LAYER met3`` left the top's met3 ratio unchanged), so the abstract cannot carry the figure either.
+
+``make port-antennas`` measures this wire on ``build/engine/6_final.def``. For each signal pin and each layer from the pin's own to met4, it follows the pin's wire through that layer, the layers below it and the vias between them, and finds whether it reaches the pin's cell (the driver of an output, a gate of an input). A contact counts for the cell whose outline holds it. The check fails when an output carries more than 0.1 um of unjoined wire beyond its pin shape, lists each input whose wire reaches no gate, and writes ``build/engine/reports/port_antennas.txt``. It stops on any route statement, via, pin or cell that it cannot read. ``make signoff`` runs it after the engine's sign-off, and ``make port-antennas-bad`` in CI passes only when it fails on ``tests/cases/port_antennas_bad.def``, the route of ``scan_out[1]`` in release 1.3 (``runs/port_antennas.rst``).
+
+On the current engine no output carries such wire. One input is listed: ``core_clk`` carries 169.3 um of met3 that reaches the clock tree's root buffers only through met4. At the top that net joins only the engine's clock gate and this pin, so the wire adds to no gate of the top while met3 is made. The check reads the engine alone. The wire inside the SRAMs, whose run-time LEF gives each input a gate area and nothing more, is not measured.
 
 =====================  ================================================================
 View                   Content

@@ -65,6 +65,8 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 | `make power-breakdown` | the idle window's power by part of each clock's network, after `make power-ratio` |
 | `make tree-check` | times every branch of the core clock above the gates on the placement estimate and on the extracted layout, and fails on a difference over 10% |
 | `make power-vcd-check` | shows OpenSTA misreading a generated dump and reading it once the power step has rewritten it |
+| `make port-antennas` | fails if an output of the routed engine carries wire that its driver joins only through a higher metal, which the abstract cannot state |
+| `make port-antennas-bad` | shows that check failing on the route that `scan_out[1]` had in release 1.3 |
 | `make check-macros` | fails if a netlist holds a macro outside the kit's release list |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make check-macros-withdrawn` | shows the release check failing on a copy of the final netlist that keeps the withdrawn 1024x32 shape |
@@ -74,7 +76,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 | `python3 scripts/compare_builds.py A B` | compares two build folders: the results of both levels byte for byte, and the sign-off verdicts and figures |
 | `make signoff` | rebuilds both levels to GDS, runs `signoff run` on each and the project's own scripts, then writes the hand-off views and reads them back; it takes about two hours and runs outside CI |
 
-The test command is `bash .ci/run`. It regenerates the cases, runs the unit benches and the power step's dump check, runs `signoff run` on the lock, design files, testbench, mutants and coverage of both levels, takes the engine through global placement, runs `signoff run --early` on both levels and checks the macro list and the floorplan.
+The test command is `bash .ci/run`. It regenerates the cases, runs the unit benches and the power step's dump check, runs `signoff run` on the lock, design files, testbench, mutants and coverage of both levels, takes the engine through global placement, runs `signoff run --early` on both levels, checks the macro list and the floorplan, and shows the port wire check failing on a bad route.
 
 ## Documents
 
