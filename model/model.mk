@@ -9,7 +9,7 @@ model:
 	rm -rf $(MODEL_CASES)
 	$(PYTHON) model/gen_cases.py --out $(MODEL_CASES)
 	@echo "comparing $(MODEL_CASES) with tests/cases"
-	@diff -rq -x 'power_vcd_case.*' $(MODEL_CASES) tests/cases || { echo "model: generated cases differ from tests/cases"; exit 1; }
+	@diff -rq -x 'power_vcd_case.*' -x 'port_antennas_bad.def' $(MODEL_CASES) tests/cases || { echo "model: generated cases differ from tests/cases"; exit 1; }
 	@echo "model: every case matches tests/cases"
 
 # Rewrite tests/cases

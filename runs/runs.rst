@@ -43,6 +43,7 @@ release 1.2, 2aba603      both       sign-off         +0.541     0       +0.101 
 phase estimate, 02f7097   both       sign-off         +0.360     0       +0.088    0          \-     \-          ``phase_estimate.rst``
 release 1.3, 16cacf5      both       sign-off         +0.370     0       +0.076    0          0      167,941     ``release.rst``
 clean run of 16cacf5      both       sign-off         +0.370     0       +0.076    0          0      167,941     ``release.rst``
+port buffers at pins      engine     sign-off         +1.475     0       +0.108    0          0      141,945     ``port_antennas.rst``
 ========================  =========  ===============  =========  ======  ========  =========  =====  ==========  ===========================
 
 The model's own evaluation runs are in ``model_sync_search.rst``.
