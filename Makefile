@@ -31,7 +31,7 @@ clean:
 # outside CI. Every step runs even after a failure, and the
 # target fails at the end if any did.
 SIGNOFF_CORES ?= 8
-SIGNOFF_STEPS := signoff-engine port-antennas signoff-separator check-macros-final scan-shift four-state power-ratio power-breakdown flat-timing flat-skew \
+SIGNOFF_STEPS := signoff-engine port-antennas signoff-separator port-antennas-separator check-macros-final scan-shift four-state power-ratio power-breakdown flat-timing flat-skew \
   tree-check views views-readback-engine views-readback
 
 .PHONY: $(SIGNOFF_STEPS)

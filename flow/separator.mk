@@ -211,6 +211,14 @@ picture-separator: $(SEPARATOR_BUILD)/separator.png
 
 final-separator: gds-separator
 
+# Wire on the top's pins that its own abstract cannot state, for the chip
+.PHONY: port-antennas-separator
+port-antennas-separator: $(SEPARATOR_BUILD)/6_final.odb
+	@mkdir -p $(SEPARATOR_BUILD)/reports
+	$(PYTHON) scripts/port_antennas.py $(SEPARATOR_BUILD)/6_final.def $(SEPARATOR_BUILD)/reports/port_antennas.txt \
+	  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	  --lef $(SRAM_LEF) --lef $(ENGINE_LEF)
+
 # Hand-off views
 # Each Liberty view is written in a session with its own corner alone, from
 # the SDC without its driving cell. Each hand-off SDC is written in the same
