@@ -23,16 +23,16 @@ separator,bench_load_end_ns,39356
 separator,bench_load_start_ns,26769
 separator,bench_pass_cycles,2081
 separator,bench_separation_cycles,12476
-separator,cell_area_um2,167941
+separator,cell_area_um2,169196
 separator,core_area_um2,5.71987e+06
 separator,die_area_um2,5.82357e+06
 separator,excepted_endpoints,530
 separator,exceptions,10
-separator,hold_slack_ns,0.076491
+separator,hold_slack_ns,0.076873
 separator,max_delays_ns,12.5
 separator,period_ns,12.5
-separator,power_mw,90.4608
-separator,setup_slack_ns,0.370109
+separator,power_mw,90.5656
+separator,setup_slack_ns,0.776873
 separator,synth_cells,7065
 separator,timed_endpoints,9520
-separator,wire_length_um,1.78111e+06
+separator,wire_length_um,1.8284e+06
