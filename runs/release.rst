@@ -402,3 +402,44 @@ The engine's three SPEF files differ only in their ``*DATE`` line, which follows
 Judged with the record of e94914c, the second build gave SIGNOFF PASS at both levels: ``signoff run signoff/engine.toml --release -j 6`` 28 passed, and ``signoff run signoff/separator.toml --release -j 8`` 31 passed, the record check among them.
 
 Release 1.3 is the build of 16cacf5, with the figures that its sign-off is held to in e94914c. The tree check's miss stays open in ``signoff/pending``.
+
+Build of commit c701052, engine port buffers at their pins
+----------------------------------------------------------
+
+The engine holds every port buffer at its pin during global placement (``port_antennas.rst``), so both levels were laid out again. ``make signoff`` ran from start to end in a fresh clone of c701052, with ``build/`` an empty link and an empty ``HOME``. It took 4 h 10 min (14,970 s) by the shell's clock, of which the top's global route took 56 min (3,338 s) and its detailed route 25 min; a CI run and this record's own runs shared the machine in its last two hours. The commits after c701052 change no input of the build: they add ``make port-antennas-separator`` and documents.
+
+=============================  ==========================================================================
+Step                           Result in the build of c701052
+=============================  ==========================================================================
+``signoff-engine``             SIGNOFF PASS, 28 passed, the record of release 1.3 among them
+``port-antennas``              PASS: none of 50 outputs carries unjoined wire; ``core_clk`` listed with
+                               169.3 um of met3 that reaches no gate below met4
+``signoff-separator``          SIGNOFF FAIL, 30 passed; failed: ``record`` (setup +0.777 ns against the
+                               recorded +0.370 ns, wire 1.828e6 um against 1.781e6 um)
+``port-antennas-separator``    FAIL: 15 of 82 outputs carry unjoined wire, ``scan_out[9]`` 882.9 um of
+                               met3 (the step ran by hand on this build; it was added after c701052)
+``check-macros-final``         PASS
+``scan-shift``                 PASS: 13 chains, 6,632 flip-flops, 144,686 ``scan_out`` bits and 139,272
+                               flip-flop states compared, 0 wrong
+``four-state``                 PASS in all three power-up orders
+``power-ratio``                PASS: 7.28% (3.66 against 50.20 mW), 984 of 984 SRAM pins and 256 of 256
+                               read registers from the dump
+``power-breakdown``            done: the parts add up to 3.6556 mW
+``flat-timing``                PASS: func setup +0.730 ns at ss and +4.183 ns at ff, hold +0.408 ns at
+                               ss and +0.077 ns at ff; shift setup +4.484 and +9.867 ns, hold as func
+``flat-skew``                  PASS: 0.594 ns at ss (insertion 4.724 ns), 0.223 ns at ff (1.696 ns)
+``tree-check``                 FAIL: 4 of 40 branches more than 10% off their estimate
+                               (``clock_tree_write_inner_south_east`` -13.0%,
+                               ``clock_tree_band_0_north_east`` -10.9%, ``clock_tree_read_north_west``
+                               +10.8%, ``clock_tree_write_south_east`` -10.4%)
+``views``                      written; all six hand-off SDC files read back within 0.0001 ns of the
+                               working constraints at 186 ports
+``views-readback-engine``      PASS: every compared port within 0.001 ns at all three corners
+``views-readback``             PASS: every compared port within 1% or 0.01 ns (largest 0.017 ns,
+                               ``scan_out[12]`` hold at ss); ``core_rst_n``, ``scan_en`` and
+                               ``test_mode`` not compared
+=============================  ==========================================================================
+
+The top's sign-off figures: setup +0.777 ns at ss_100C_1v60 (shift +4.484 ns), hold +0.077 ns at ff_n40C_1v95 and +0.408 ns at ss, the worst clock pin at 120 ps of slew at tt_025C_1v80, no antenna net, no DRC violation, the port registers within 0.163 ns of their mean at ss, a drop of 0.26%, 17,392 cells in 169,196 um2. The engine's: setup +1.475 ns, hold +0.108 ns, a drop of 0.013%, 16,427 cells in 141,945 um2.
+
+``signoff run signoff/separator.toml --record -j 6`` on this build gave SIGNOFF PASS, 30 passed, the record check aside, and wrote the top's new figures to ``runs/signoff.csv``, which was committed on its own. The engine's rows were left as release 1.3 recorded them, because its new figures meet them. The ``--release`` runs, a second clean build and ``make sram-margin`` were not run on this build.

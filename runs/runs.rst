@@ -44,6 +44,7 @@ phase estimate, 02f7097   both       sign-off         +0.360     0       +0.088 
 release 1.3, 16cacf5      both       sign-off         +0.370     0       +0.076    0          0      167,941     ``release.rst``
 clean run of 16cacf5      both       sign-off         +0.370     0       +0.076    0          0      167,941     ``release.rst``
 port buffers at pins      engine     sign-off         +1.475     0       +0.108    0          0      141,945     ``port_antennas.rst``
+clean run of c701052      both       sign-off         +0.777     0       +0.077    0          0      169,196     ``release.rst``
 ========================  =========  ===============  =========  ======  ========  =========  =====  ==========  ===========================
 
 The model's own evaluation runs are in ``model_sync_search.rst``.
