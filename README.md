@@ -69,6 +69,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 | `make power-vcd-check` | shows OpenSTA misreading a generated dump and reading it once the power step has rewritten it |
 | `make port-antennas` | fails if an output of the routed engine carries wire that its driver joins only through a higher metal, which the abstract cannot state |
 | `make port-antennas-bad` | shows that check failing on the route that `scan_out[1]` had in release 1.3 |
+| `make port-antennas-separator` | the same check on the routed top's outputs, for the chip |
 | `make check-macros` | fails if a netlist holds a macro outside the kit's release list |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make check-macros-withdrawn` | shows the release check failing on a copy of the final netlist that keeps the withdrawn 1024x32 shape |
